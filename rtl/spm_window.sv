@@ -142,25 +142,76 @@ module spm_window
 
   // coefficient of the word
   // with the window off it is 65536 (1.0), and the rounded product is exactly I << 4
-  logic [16:0] coef;
+  // Each channel's multiplier has its own copy, kept apart in synthesis, so
+  // that a coefficient bit drives one partial-product array.
+  logic [16:0] coef_re;
+  logic [16:0] coef_im;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (delay_start[DELAY-2]) begin
       if (delay_win[DELAY-2]) begin
-        coef <= {1'b0, ram_q};
+        coef_re <= {1'b0, ram_q};
+        coef_im <= {1'b0, ram_q};
       end else begin
-        coef <= 17'h10000;
+        coef_re <= 17'h10000;
+        coef_im <= 17'h10000;
       end
     end
   end
 
-  // multiply, byte products
-  logic               mul_valid;
-  logic [1:0]         mul_band;
-  logic signed [20:0] re_high;
-  logic signed [19:0] re_low;
-  logic signed [20:0] im_high;
-  logic signed [19:0] im_low;
+  // multiply, partial products reduced to carry-save form
+  // Row j is the sample, sign-extended to 29 bits, where coefficient bit j is
+  // set, shifted by j; a last row adds 2048 to round. The 29-bit sum is the
+  // product modulo 2**29, and bits 27 to 12 are the same as in exact
+  // arithmetic, since the rounded product lies within 28 signed bits.
+  localparam int ROWS = 18;
+  localparam int WIDTH = 29;
+
+  function automatic logic [ROWS*WIDTH-1:0] product_rows(input logic [11:0] sample,
+                                                        input logic [16:0] coef);
+    logic [WIDTH-1:0] extended;
+    extended = {{(WIDTH-12){sample[11]}}, sample};
+    product_rows = '0;
+    for (int j = 0; j < 17; j++) begin
+      product_rows[j*WIDTH +: WIDTH] = (extended & {WIDTH{coef[j]}}) << j;
+    end
+    product_rows[17*WIDTH +: WIDTH] = 29'd2048;
+  endfunction
+
+  logic [ROWS*WIDTH-1:0] re_rows;
+  logic [ROWS*WIDTH-1:0] im_rows;
+  logic [WIDTH-1:0]      re_tree_sum;
+  logic [WIDTH-1:0]      re_tree_carry;
+  logic [WIDTH-1:0]      im_tree_sum;
+  logic [WIDTH-1:0]      im_tree_carry;
+
+  assign re_rows = product_rows(delay_i[DELAY-1], coef_re);
+  assign im_rows = product_rows(delay_q[DELAY-1], coef_im);
+
+  spm_fft_csa_tree #(
+    .ROWS(ROWS),
+    .WIDTH(WIDTH)
+  ) u_re_tree (
+    .rows(re_rows),
+    .sum(re_tree_sum),
+    .carry(re_tree_carry)
+  );
+
+  spm_fft_csa_tree #(
+    .ROWS(ROWS),
+    .WIDTH(WIDTH)
+  ) u_im_tree (
+    .rows(im_rows),
+    .sum(im_tree_sum),
+    .carry(im_tree_carry)
+  );
+
+  logic             mul_valid;
+  logic [1:0]       mul_band;
+  logic [WIDTH-1:0] re_sum;
+  logic [WIDTH-1:0] re_carry;
+  logic [WIDTH-1:0] im_sum;
+  logic [WIDTH-1:0] im_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,18 +223,18 @@ module spm_window
 
   always_ff @(posedge clk) begin
     mul_band <= delay_band[DELAY-1];
-    re_high <= $signed(delay_i[DELAY-1]) * $signed({1'b0, coef[16:8]});
-    re_low <= $signed(delay_i[DELAY-1]) * $signed({1'b0, coef[7:0]});
-    im_high <= $signed(delay_q[DELAY-1]) * $signed({1'b0, coef[16:8]});
-    im_low <= $signed(delay_q[DELAY-1]) * $signed({1'b0, coef[7:0]});
+    re_sum <= re_tree_sum;
+    re_carry <= re_tree_carry;
+    im_sum <= im_tree_sum;
+    im_carry <= im_tree_carry;
   end
 
-  // multiply, sum and rounding
-  logic signed [28:0] re_sum;
-  logic signed [28:0] im_sum;
+  // multiply, final addition
+  logic [WIDTH-1:0] re_total;
+  logic [WIDTH-1:0] im_total;
 
-  assign re_sum = (29'(re_high) <<< 8) + 29'(re_low) + 29'sd2048;
-  assign im_sum = (29'(im_high) <<< 8) + 29'(im_low) + 29'sd2048;
+  assign re_total = re_sum + re_carry;
+  assign im_total = im_sum + im_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,8 +246,8 @@ module spm_window
 
   always_ff @(posedge clk) begin
     out_band <= mul_band;
-    out_re <= re_sum[27:12];
-    out_im <= im_sum[27:12];
+    out_re <= re_total[27:12];
+    out_im <= im_total[27:12];
   end
 
 endmodule

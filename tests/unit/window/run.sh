@@ -11,7 +11,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   -DFUNCTIONAL --x-initial unique --x-assign unique \
   --top-module tb -Mdir "$build/obj" -o tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-  "$repo/rtl/spm_pkg.sv" "$repo/rtl/spm_sram_1p_256x16.sv" "$repo/rtl/spm_window.sv" \
+  "$repo/rtl/spm_pkg.sv" "$repo/rtl/spm_sram_1p_256x16.sv" "$repo/rtl/spm_fft_csa_tree.sv" "$repo/rtl/spm_window.sv" \
   "$here/tb.sv" > "$build/verilator.log"
 
 seed=${SEED:-1}
