@@ -278,6 +278,7 @@ module spm_consist
     .clear(clear),
     .id(in_id),
     .set(slot1.update),
+    .next_id(ch_data[23:16]),
     .seeded(seeded)
   );
 
@@ -626,6 +627,8 @@ module spm_consist
   logic [2:0]  match4;
   logic        match_near4;
   logic        older_hit4;
+  logic        source_near4;
+  logic        source_older4;
   logic [15:0] older_mean4;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -641,6 +644,19 @@ module spm_consist
       match4 <= match3;
       match_near4 <= slot4.update & (slot4.id == slot3.id);
       older_hit4 <= |match3;
+    end
+  end
+
+  // copies of the two selects for the residual's mean source alone, kept
+  // apart in synthesis so that the residual does not wait for the fanout
+  // of the mean update's selects
+  (* keep *) always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_near4 <= 1'b0;
+      source_older4 <= 1'b0;
+    end else begin
+      source_near4 <= slot4.update & (slot4.id == slot3.id);
+      source_older4 <= |match3;
     end
   end
 
@@ -708,9 +724,9 @@ module spm_consist
 
   // r = cn0 - mean - e, its magnitude without a serial negation
   always_comb begin
-    if (match_near4) begin
+    if (source_near4) begin
       mean_source = stat5_mean;
-    end else if (older_hit4) begin
+    end else if (source_older4) begin
       mean_source = older_mean4;
     end else begin
       mean_source = memory_mean;
