@@ -528,11 +528,28 @@ module spm_regs
   end
 
   // response payload, loaded a cycle before ack rises
+  // The two load conditions come from flags of their own, which are high
+  // exactly in the ACCESS and in the MEMORY state, so that the state
+  // register's fanout stays off the 33 loads.
+  logic access_cycle;
+  logic memory_cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_cycle <= 1'b0;
+      memory_cycle <= 1'b0;
+    end else begin
+      access_cycle <= (state == S_DECODE) & (decode_error | register_space);
+      memory_cycle <= ((state == S_DECODE) & ~decode_error & ~register_space)
+                    | ((state == S_MEMORY) & ~memory_ack);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (state == S_ACCESS) begin
+    if (access_cycle) begin
       rsp_rdata <= read_value;
       rsp_error <= access_error;
-    end else if (state == S_MEMORY && memory_ack) begin
+    end else if (memory_cycle && memory_ack) begin
       rsp_rdata <= memory_value;
       rsp_error <= 1'b0;
     end
