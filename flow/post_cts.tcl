@@ -39,6 +39,57 @@ proc place_near { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# sinks on the tree's inner nets
+# The tree builder hangs a few flip-flops straight on an inner net of the
+# tree, whose long wire gives them a slow edge (up to 0.39 ns at the typical
+# corner, against 0.15). Each gets a buffer of the leaves' own kind beside
+# it, which also puts it at the leaves' depth.
+proc drives_clock_sinks { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sink_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set leaf_master ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_buf_} $master] } {
+      if { [drives_clock_sinks $inst] } {
+        set leaf_master $master
+      }
+    } elseif { ![regexp {^sg13g2_inv_} $master] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $leaf_master eq "" || [llength $sinks] == 0 } {
+    continue
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set name tree_sink_buffer_$sink_buffers
+    set buffer [insert_buffer -buffer_cell $leaf_master \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name $name -net_name ${name}_net -location [list [flow_um $x] [flow_um $y]]]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    incr sink_buffers
+  }
+}
+puts "clock tree: $sink_buffers sinks on inner nets given a buffer of their own"
+
 # early branch for the SRAM clock pins
 if { ![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] == 0 } {
   flow_fail "no SRAM clock pins were taken off the tree before clock tree synthesis"
@@ -228,17 +279,17 @@ for { set step 0 } { $step < 24 } { incr step } {
     $clock $registers $early $late $offset]
   if { $offset < $lead - 0.05 } {
     set name ${clock}_tree_delay_$stages
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] \
       -load_pins [get_pins $register_loads] -buffer_name $name \
-      -net_name ${name}_net -location [list [flow_um $port_x] [flow_um $port_y]]
-    set register_loads [list $name/A]
+      -net_name ${name}_net -location [list [flow_um $port_x] [flow_um $port_y]]]
+    set register_loads [list [get_full_name $buffer]/A]
     incr stages
   } elseif { $offset > $lead + 0.15 } {
     set name ${clock}_macro_delay_$branch_stages
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] \
       -load_pins [get_pins $branch_loads] -buffer_name $name \
-      -net_name ${name}_net -location [list [flow_um $port_x] [flow_um $port_y]]
-    set branch_loads [list $name/A]
+      -net_name ${name}_net -location [list [flow_um $port_x] [flow_um $port_y]]]
+    set branch_loads [list [get_full_name $buffer]/A]
     incr branch_stages
   } else {
     break
