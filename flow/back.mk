@@ -35,3 +35,4 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Filler cells only. The decap cells break Metal1 spacing (M1.b) where the
 # router meets them, so any decap goes in before detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+

@@ -1,13 +1,26 @@
 .PHONY: cts route final redo-cts redo-grt redo-drt redo-route redo-final back-clean
 
 # A change to a back-end hook or setting drops the clock tree, routing and
-# final results, as the floorplan stamp does for the earlier stages.
-BACK_HOOKS := flow/back.mk flow/cts.tcl flow/post_cts.tcl flow/route.tcl
-BACK_STAMP := $(FLOW_RESULTS)/back_hooks.stamp
+# final results, and a change to the ECO stage the final results only, as
+# the floorplan stamp does for the earlier stages. Each stamp is named by
+# the hooks' content, not their dates.
+BACK_HOOKS := flow/back.mk flow/cts.tcl flow/post_cts.tcl flow/route.tcl flow/layers.tcl
+BACK_HOOK_SUM := $(firstword $(shell cat $(BACK_HOOKS) | sha1sum))
+BACK_STAMP := $(FLOW_RESULTS)/back_hooks.$(BACK_HOOK_SUM).stamp
+ECO_HOOKS := flow/eco.mk flow/eco.tcl flow/eco_extract.tcl
+ECO_HOOK_SUM := $(firstword $(shell cat $(ECO_HOOKS) | sha1sum))
+ECO_STAMP := $(FLOW_RESULTS)/eco_hooks.$(ECO_HOOK_SUM).stamp
 
-$(BACK_STAMP): $(BACK_HOOKS)
+$(BACK_STAMP):
 	$(ORFS) clean_cts clean_route clean_finish
 	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/back_hooks.*.stamp
+	touch $@
+
+$(ECO_STAMP):
+	$(ORFS) clean_finish
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/eco_hooks.*.stamp
 	touch $@
 
 # The stock rules bring the placement up to date when it is missing.
@@ -17,7 +30,7 @@ cts: $(BACK_STAMP)
 route: cts
 	$(ORFS) route
 
-final: route
+final: route $(ECO_STAMP)
 	$(ORFS) final
 
 # rerun a stage from the previous stage's saved database

@@ -84,3 +84,4 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # back end: clock tree, routing and final stages
 -include $(FLOW_DIR)/back.mk
+-include $(FLOW_DIR)/eco.mk
