@@ -510,6 +510,9 @@ Consistency and alarm). The record is:
    * - 63:40
      - ``min((L0 + L1 + L2) >> 16, 2**24 - 1)``
 
+Each estimate's linear power is below ``2**30``, so a batch's sum stays below
+``2**36``, the sum field never saturates, and bits 63:60 are always 0.
+
 Each output has a two-entry queue whose head drives the port. A new alarm that
 finds the queue full, in a cycle where the head does not leave, is ORed into
 the tail entry, and sets ``STATUS`` bit 0 and counts in ``CNT_MERGED``. A new

@@ -92,6 +92,14 @@ to = ["u_ring_view.stage1", "u_ring_view.stage2"]
 modes = ["func"]
 reason = "core domain's view of the ring reset, cleared asynchronously by ring_rst_n and released on clk"
 
+# The record's sum field is min((L0 + L1 + L2) >> 16, 2**24 - 1), and the
+# sum of a batch's 64 estimates stays below 2**36, so the field's top four
+# bits are always zero and synthesis ties them.
+[[allow]]
+what = "constant_output"
+names = ["rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "top four bits of the record's sum field, zero because a batch's sum stays below 2**36"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
