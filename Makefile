@@ -7,7 +7,7 @@ SIGNOFF_CORES := 8
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci bench early layout-check cases model-check
+.PHONY: ci bench early layout-check cases model-check signoff
 
 include flow/flow.mk
 include scripts/tm2_spacing/tm2.mk
@@ -15,6 +15,7 @@ include scripts/ir_report/ir.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xcheck/xcheck.mk
 include flow/back_targets.mk
+include scripts/layout_report/layout.mk
 
 # test inputs and expectations from the reference model
 cases:
@@ -32,3 +33,24 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
 
 ci: model-check bench xcheck-rtl place layout-check early scan-sim
+
+# the whole flow to GDS, every sign-off check, and the project's own scripts
+# on the final layout. Every step runs, and the target fails at the end if
+# any of them failed; build/signoff_steps.txt lists each step's outcome.
+FINAL_RESULTS := $(FLOW_RESULTS)
+SIGNOFF_STEPS := build/signoff_steps.txt
+SIGNOFF_STEP = { echo "== $(1)"; if $(2); then echo "$(1): pass" >> $(SIGNOFF_STEPS); \
+  else echo "$(1): FAIL" >> $(SIGNOFF_STEPS); fi; }
+
+signoff: final
+	mkdir -p build
+	rm -f $(SIGNOFF_STEPS)
+	$(call SIGNOFF_STEP,signoff run,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES))
+	$(call SIGNOFF_STEP,scan shift on the final layout,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb)
+	$(call SIGNOFF_STEP,scan shift self-test,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb --self-test)
+	$(call SIGNOFF_STEP,four-state simulation of RTL and final netlist,scripts/xcheck/run_xcheck.sh --rtl --netlist $(FINAL_RESULTS)/6_final.v --strict --self-test)
+	$(call SIGNOFF_STEP,TopMetal2 spacing,$(MAKE) --no-print-directory tm2-check tm2-self-test TM2_LAYOUT=$(FINAL_RESULTS)/6_final.gds)
+	$(call SIGNOFF_STEP,IR and current density,$(MAKE) --no-print-directory ir-report ir-report-test IR_ODB=$(FINAL_RESULTS)/6_final.odb)
+	$(call SIGNOFF_STEP,layout report,$(MAKE) --no-print-directory layout-report layout-report-self-test LAYOUT_RESULTS=$(FINAL_RESULTS))
+	cat $(SIGNOFF_STEPS)
+	! grep -q ": FAIL$$" $(SIGNOFF_STEPS)
