@@ -113,3 +113,13 @@ and macros over the core.
      - not run
      - not read
      - 
+   * - P7
+     - f7f3567
+     - detailed placement with placement repair (runs/place_p7.rst)
+     - -0.32
+     - -2.68
+     - not judged
+     - not run
+     - not run
+     - 1.27
+     - 53.2%
