@@ -304,6 +304,87 @@ if { $offset < $lead - 0.05 || $offset > $lead + 0.15 } {
 detailed_placement
 global_connect
 
+# buffers at the SRAM pins
+# An SRAM output may load 64 fF and an SRAM input takes 0.6 ns of slew at
+# most. Routed wires longer than placement's estimate broke both on run B1
+# after the ECO repair, on SRAM nets that reach more than 60 um. Each such
+# output gets a buffer beside its pin that drives the net's loads, and each
+# such input a buffer beside its pin on a net of its own. Nets held by a
+# tie cell are left as they are.
+proc sram_pin_far { iterm } {
+  lassign [$iterm getAvgXY] found px py
+  set far 0
+  foreach other [[$iterm getNet] getITerms] {
+    if { $other eq $iterm } {
+      continue
+    }
+    lassign [[$other getInst] getLocation] x y
+    set far [expr { max($far, abs($x - $px) + abs($y - $py)) }]
+  }
+  return $far
+}
+
+proc sram_pin_point { iterm } {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if { $y - [$box yMin] < [$box yMax] - $y } {
+    set y [expr { [$box yMin] - [flow_dbu 4] }]
+  } else {
+    set y [expr { [$box yMax] + [flow_dbu 1] }]
+  }
+  return [list $x $y]
+}
+
+set sram_buffer_cell [$db findMaster sg13g2_buf_4]
+set sram_inputs 0
+set sram_outputs 0
+foreach inst [flow_block_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [flow_net_driver $net]
+    if { $driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [sram_pin_far $iterm] <= [flow_dbu 60] } {
+      continue
+    }
+    lassign [sram_pin_point $iterm] x y
+    set name sram_pin_buffer_[expr { $sram_inputs + $sram_outputs }]
+    set buffer [odb::dbInst_create $block $sram_buffer_cell $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    if { [$iterm isOutputSignal] } {
+      foreach load [$net getITerms] {
+        if { $load ne $iterm } {
+          $load disconnect
+          $load connect $pin_net
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $pin_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      incr sram_outputs
+    } else {
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      incr sram_inputs
+    }
+  }
+}
+puts "SRAM pins on nets over 60 um given a buffer: $sram_inputs inputs, $sram_outputs outputs"
+global_connect
+detailed_placement
+global_connect
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
