@@ -53,3 +53,24 @@ redo-final:
 
 back-clean:
 	$(ORFS) clean_cts clean_route clean_finish
+
+# views for chip integration, from the final results and the ECO stage's
+# extraction of each corner; the IR and current-density report comes from
+# make signoff
+FLOW_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/drogue_spm/base
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/drogue_spm.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/drogue_spm.v
+	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/drogue_spm_scan_chains.txt
+	cp constraints/drogue_spm.sdc $(HANDOFF_DIR)/drogue_spm.sdc
+	set -e; for corner in slow fast; do \
+	  cp $(FLOW_OBJECTS)/eco_after_$$corner.spef $(HANDOFF_DIR)/drogue_spm_$$corner.spef; \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/drogue_spm.sdc \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/drogue_spm_$$corner.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -exit -no_init -no_splash -threads 2 -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl; \
+	done
+	cp $(IR_REPORT) $(HANDOFF_DIR)/drogue_spm_ir_report.txt
