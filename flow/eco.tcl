@@ -96,78 +96,156 @@ proc eco_net_pins { } {
   return $nets
 }
 
-remove_fillers
-flow_routing_layers
-global_route -start_incremental
+# one round: the repairs that the caller gives, legalization of new and
+# resized cells only, and an incremental route of every net whose pins
+# changed or moved
+proc eco_round { label repairs } {
+  set block [ord::get_db_block]
+  remove_fillers
+  flow_routing_layers
+  global_route -start_incremental
 
-set insts_before [eco_snapshot]
-set nets_before [eco_net_pins]
+  set insts_before [eco_snapshot]
+  set nets_before [eco_net_pins]
+  uplevel #0 $repairs
 
-# repairs: electrical limits first, then hold with the margin, then setup
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -verbose
-
-# Only new and resized cells move: the rest are locked for legalization.
-set_placement_padding -global -left 0 -right 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $insts_before $name]
-       && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Only new and resized cells move: the rest are locked for legalization.
+  set_placement_padding -global -left 0 -right 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $insts_before $name]
+         && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# nets whose pins changed, or whose instances moved or changed master
-set insts_after [eco_snapshot]
-set moved {}
-dict for {name state} $insts_after {
-  if { ![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state } {
-    dict set moved $name 1
+  # nets whose pins changed, or whose instances moved or changed master
+  set insts_after [eco_snapshot]
+  set moved {}
+  dict for {name state} $insts_after {
+    if { ![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state } {
+      dict set moved $name 1
+    }
   }
-}
-set nets_after [eco_net_pins]
-set touched 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] }]
-  if { !$dirty } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $moved [[$iterm getInst] getName]] } {
-        set dirty 1
-        break
+  set nets_after [eco_net_pins]
+  set touched 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set dirty [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] }]
+    if { !$dirty } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $moved [[$iterm getInst] getName]] } {
+          set dirty 1
+          break
+        }
       }
     }
-  }
-  if { $dirty } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+    if { $dirty } {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
     }
-    incr touched
+  }
+  puts "ECO $label: [dict size $moved] instances new, moved or resized, $touched nets to route again"
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$label.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+
+  # The new wires can break the antenna rule where they reach new cells,
+  # such as hold buffers behind an input port, which the diodes of global
+  # routing never saw.
+  if { [repair_antennas -iterations 5 -ratio_margin 30] } {
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  flow_check_supply_pins
+}
+
+# Antenna diodes are taken off their nets while slew and capacitance are
+# repaired, because the resizer counts them as fanout. In a first trial it
+# split the four nets that they took over the fanout limit of 8 with
+# splitters of sg13g2_buf_1, and with those barred with delay cells, which
+# then drove 0.24 pF of routed wire at 1.3 to 1.9 ns. Delay cells and the
+# weakest buffers serve the hold repair only.
+proc eco_diodes_off { } {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      lappend diodes [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  return $diodes
+}
+
+proc eco_diodes_on { diodes } {
+  foreach entry $diodes {
+    lassign $entry iterm net
+    $iterm connect $net
   }
 }
-puts "ECO: [dict size $moved] instances new, moved or resized, $touched nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement -verbose
-flow_check_supply_pins
+set ::weak_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_dlygate*}]
+set ::delay_cells [get_lib_cells sg13g2_dlygate*]
+
+# first round: electrical limits, then setup, then hold with the margin
+eco_round first {
+  set_dont_use $::weak_cells
+  set diodes [eco_diodes_off]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  eco_diodes_on $diodes
+  repair_timing -setup -verbose
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# second round on the wires of the first: the first round's new nets were
+# timed on estimates, so setup and hold are repaired once more on
+# extracted parasitics
+orfs_write_db $::env(OBJECTS_DIR)/eco_first.odb
+eco_extract $::env(OBJECTS_DIR)/eco_first.odb first
+eco_report "after the first round"
+eco_round second {
+  set_dont_use $::weak_cells
+  repair_timing -setup -verbose
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# port names
+# A net that keeps a port's name after a buffer has taken that port over
+# is written into the netlist as the port itself, which reads as a loop
+# through the buffer and two drivers on the port. Such a net is renamed.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [[ord::get_db_block] findNet [$bterm getName]]
+  if { $net ne "NULL" && [$bterm getNet] ne $net } {
+    puts "ECO: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename "[$bterm getName]_inner"
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract $::env(RESULTS_DIR)/6_1_fill.odb after
