@@ -60,7 +60,12 @@ back-clean:
 FLOW_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/drogue_spm/base
 HANDOFF_DIR := build/handoff
 
-.PHONY: handoff
+.PHONY: handoff routed-image
+
+routed-image:
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/routed.png IMAGE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/image.tcl
+
 handoff:
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/drogue_spm.gds

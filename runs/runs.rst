@@ -7,8 +7,10 @@ uncertainty, ideal clocks and wires estimated from placement, read by the
 same script on every run's database. Hold is not judged before the clock
 tree. Rows B1 and B2 are the first back-end runs (runs/back_first.rst),
 with extracted parasitics and a built clock tree; their DRC count is the
-router's, since no DRC deck has run. Cell area is standard cells without macros; utilization is cells
-and macros over the core.
+router's, since no DRC deck has run. Row B3 is sign-off's own reading of
+the final layout: timing with extracted parasitics at every corner, DRC by
+the kit's deck. Cell area is standard cells without macros; utilization is
+cells and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,13 @@ and macros over the core.
      - not run
      - 1.27
      - 53.2%
+   * - B3
+     - 244b872, fa18031 from the ECO stage
+     - GDS and the whole sign-off by make signoff from a clean clone (runs/back_b3.rst)
+     - -0.148
+     - -0.148
+     - +0.060 slow, +0.045 fast
+     - 0
+     - 0 (590 rules of the kit's main deck)
+     - 1.45
+     - 57.1%
