@@ -68,7 +68,8 @@ that covers it.
        synthesized area ends at 54.7% or more.
      - The outline is sized at RTL freeze from the standard-cell area of the
        first routed run, with scan, tree and repair in and fill out.
-     - utilization in the layout check on the final layout
+     - layout report of ``make signoff``; run B3 held 1.454 mm2 of cells,
+       57.1% of the trial core, which froze a die of 2656 x 1978 um
    * - R6
      - serious
      - The delay 1 and delay 2 channel (80 x 703 um) was to hold stages 1 and
@@ -87,7 +88,8 @@ that covers it.
        registers, which clears that hold and adds margin to the read paths.
        Write setup at the SRAM (at most 0.41 ns) allows it.
      - hold at slow and fast in sign-off timing; hold-buffer count in the run
-       record
+       record. Run B3: SRAM lead 1.015 ns, 535 hold buffers after the tree
+       and 248 in the ECO stage, hold met at every corner
    * - R8
      - minor
      - A ring read of a bin memory on the read port could meet the power

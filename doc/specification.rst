@@ -513,6 +513,13 @@ um (die 2560 x 1910 um, ratio 1.34) with the same columns and a centre of
 971 um. The outline is fixed at RTL freeze from the standard-cell area of
 the first routed run.
 
+That run (B3 in the run records) held 88,773 standard cells in 1.454 mm2
+with scan, the clock tree, repair buffers and antenna diodes in and filler
+cells out, 57.1% of the grown core with the macros' 1.280 mm2. At 53% this
+calls for a core of 5.16 mm2. With the ratio kept at 1.35, the frozen
+outline is a core of 2636 x 1958 um in a die of 2656 x 1978 um, and the
+columns keep their widths, so the extra width falls to the centre.
+
 All macro pins lie on the bottom edge, so macros are used in R0 or MX, in
 pairs whose pin edges face a shared channel of standard-cell rows. A channel
 holds the macros' launch and capture registers, about 130 flip-flops for an

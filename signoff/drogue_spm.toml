@@ -115,3 +115,15 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
+
+# outline frozen at RTL freeze: 53% utilization of the standard-cell area
+# of the first routed run (run B3) and the macros, at the trial ratio
+[[goal]]
+figure = "die_width_um"
+min = 2656.0
+max = 2656.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1978.0
+max = 1978.0
