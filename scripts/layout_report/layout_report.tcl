@@ -42,14 +42,15 @@ foreach file [list $::env(LAYOUT_ODB) $::env(LAYOUT_SPEF) $::env(LAYOUT_SDC)] {
 
 # libraries of the corner
 set corner $::env(LAYOUT_CORNER)
-set suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-if { ![dict exists $suffixes $corner] } {
+# the SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+set cell_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if { ![dict exists $cell_suffixes $corner] } {
   puts "FAIL unknown corner $corner"
   exit 1
 }
-set suffix [dict get $suffixes $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach lib [glob $kit/sg13g2_sram/lib/*_$suffix.lib] {
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffixes $corner].lib
+foreach lib [glob $kit/sg13g2_sram/lib/*_[dict get $sram_suffixes $corner].lib] {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
