@@ -149,3 +149,53 @@ give the main figures then wrote from this layout.
 The DRC extra rules were not run (see the sign-off configuration). On run
 B1 they found Slt.c.TM2 at five TopMetal2 supply pins, which are 40 um wide
 where the rule allows 30 um without slits; the pins are still 40 um wide.
+
+The project's own scripts
+-------------------------
+
+``make signoff`` then ran the project's scripts on the final layout, and
+listed each step's outcome::
+
+   signoff run: FAIL
+   scan shift on the final layout: pass
+   scan shift self-test: pass
+   four-state simulation of RTL and final netlist: pass
+   TopMetal2 spacing: pass
+   IR and current density: pass
+   layout report: FAIL
+
+The layout report failed at the fast corner because its library pattern
+matched no SRAM view (the SRAMs' fast view is characterized at -55 C).
+Commit aabe7ac mends the pattern; run alone on B3's layout, the report then
+passed at all three corners and its self-test still failed on the placed
+database. Excerpts:
+
+.. list-table:: Own scripts on run B3's final layout
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift
+     - 8 chains of 1470 or 1471 flip-flops and one of 114, every bit as
+       shifted in; no SRAM enable while ``scan_en`` was high over 215,616
+       macro clock edges
+   * - four-state simulation
+     - RTL in 55 s and final netlist in 613 s, every data bit judged; the
+       self-test's copy with ``ring_out_valid`` reset to X fails
+   * - TopMetal2 spacing
+     - 59 wide shapes, 27 facing pairs, closest 5.000 um over 2458 um,
+       no violation
+   * - IR at 1.25 times the workload
+     - worst drop 18.01 mV on VSS and 12.35 mV on VDD, limit 24.0 mV
+   * - current density at the same load
+     - worst 0.419 of the 70% limit (a Metal1 rail); straps and vias 0.30
+       or less
+   * - layout report
+     - insertion delay 2.444 to 2.794 ns at slow, 1.590 to 1.809 ns at
+       typical, 1.121 to 1.323 ns at fast (nominal parasitics of the final
+       report); skew 0.350, 0.220 and 0.203 ns
+
+After sign-off, ``signoff run --record`` over the checks that give the main
+figures (size, placement, routing, parasitics, corners, slack, electrical,
+clocks, power, ir, goals, bench) wrote ``runs/signoff.csv`` from this
+layout, which the record check compares later runs with.

@@ -7,26 +7,41 @@ for every bin, logs wideband excess and AGC gains each epoch, and checks the
 correlator bank's 64 C/N0 estimates against them, returning an 8-bit alarm
 vector and a 64-bit record per batch. Configuration rides the chip's register
 ring. It is one flat block, `drogue_spm`, in IHP SG13G2 with a 120 MHz core
-clock, 14 SRAM macros and about 60,000 logic cells, built from
-SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
+clock, 14 SRAM macros and about 89,000 standard cells after routing, built
+from SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl
+hooks.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been placed at 120 MHz. Two
-back-end runs reached GDS with no router violation but miss hold by up to
-0.17 ns after extraction (`runs/back_first.rst`); the full sign-off has not
-been run. The figures below
-come from run P5 of `runs/runs.rst` (commit dd24b2e) and from the testbench at commit 9bb4ab1 (sign-off's bench check, 16 of 16 items).
+The design is **not signed off**. `make signoff` has run from a clean clone
+to GDS and through every sign-off check (run B3, `runs/back_b3.rst`). Its
+verdict was SIGNOFF FAIL on setup (one endpoint, -0.148 ns), capacitance
+(two pins) and the missing record file; the record is now written, and
+each miss stands in `signoff/pending` with its figure and reason. The
+figures below come from run B3 unless a row says otherwise; B3 built
+commit 244b872 to routing and commit fa18031 from the ECO stage on, with
+the kit's main DRC rules.
+
+## RTL freeze
+
+The RTL is frozen at commit 3cdf428. It differs from what run B3 built in
+one change, a register on the epoch unit's read-back select, which the
+setup miss of run B3 called for and which no routed run has exercised yet.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The outline is frozen with it: a die of
+2656 x 1978 um (core 2636 x 1958 um), 53% of run B3's routed standard-cell
+area and the macros, which sign-off now holds as goals. The committed
+floorplan still uses the trial die of 2560 x 1910 um.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | placed setup WNS -0.20 ns, TNS -2.06 ns (ideal clocks, placement wires, after placement repair); -0.46 ns, -5.36 ns on the landed RTL, 0.04 ns beyond the placement bar of -0.42 ns | P5, P6 |
-| hold | met at slow and fast | -0.138 ns slow, -0.064 ns fast after extraction (not met) | B1 |
-| utilization | 53% | 53.2% at placement | P5 |
-| static IR drop | 2% per rail at 1.25 times peak power | not run (needs a routed design) | |
-| current density | under 70% of the LEF DC limit | not run (needs a routed design) | |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | setup WNS -0.148 ns on one endpoint (register read-back, fix committed, not yet run); every other endpoint met; placement -0.32 ns against the placement bar of -0.42 ns | B3 sign-off; P7 |
+| hold | met at slow and fast | met at slow, typical and fast in both modes, worst +0.045 ns (fast) | B3 sign-off |
+| utilization | 53% | 57.1% on the trial core; the frozen outline gives 53% | B3 sign-off |
+| static IR drop | 2% per rail at 1.25 times peak power | 1.20% (VSS) and 0.82% (VDD) at the workload's 118.4 mW, against sign-off's 1.6%; 1.50% at 1.25 times | B3 sign-off |
+| current density | under 70% of the LEF DC limit | worst 0.419 of that limit (a Metal1 rail) at 1.25 times the workload; straps and vias 0.30 or less | B3, IR report of `make signoff` |
 | alarm latency | at most 73 cycles | 71 cycles (`FIGURE alarm_latency_cycles`) | bench, `+test=workload` |
 | spectrum refresh | every 768 cycles | 768 cycles (`FIGURE refresh_cycles`) | bench, `+test=workload` |
 
@@ -34,29 +49,36 @@ come from run P5 of `runs/runs.rst` (commit dd24b2e) and from the testbench at c
 
 | check | result | run |
 |---|---|---|
-| testbench, 12 runs from the specification | 16 of 16 sign-off items, also from random starts (simulator seeds 3, 5, 9, 17) | `make bench` |
-| line and branch coverage | 99.8% of lines, 99.2% of branches (bar 90%) | `make bench` |
-| mutants | 29 of 30 drawn caught (bar 26), 17 of 20 in control logic (bar 14); survivors 14, 96, 100 and 102 have no test yet (`tb/README.rst`) | `make bench` |
-| four-state simulation of the RTL | no unknown control or data output after reset | `make xcheck-rtl` |
-| scan shift through all eight chains | every chain's length and patterns exact, no memory enable during shift | `make scan-sim` |
-| constraints and exceptions on the placed design | sign-off's `--early`: sdc, constrained, exceptions pass | `make early` |
-| floorplan and scan targets | 22 of 22 items of the layout check | `make layout-check` |
+| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; on the synthesized and final netlists from three random starts and from all ones (24 of 24) | B3 sign-off |
+| line and branch coverage | 99.84% of lines, 99.17% of branches (bar 90%) | B3 sign-off |
+| mutants | 28 of 30 drawn (bar 85%), 18 of 20 in control logic (bar 70%); survivors and their reasons in `tb/README.rst` | B3 sign-off |
+| equivalence, RTL match, structure, crossings | pass | B3 sign-off |
+| DRC (kit's main rules, 590), LVS, routing, antenna | pass; the extra rules were not run (below) | B3 sign-off |
+| clocks | clock-pin slew 134 ps at typical (limit 150), port registers within 0.18 ns of the mean arrival, skew 0.33 ns | B3 sign-off |
+| four-state simulation | RTL and final netlist, every data bit judged, no unknown control output after reset; the self-test's broken copy fails | B3, `make signoff` |
+| scan shift through all eight chains | every chain's length and bits exact on the final layout, no SRAM enable during shift; the self-test's broken copy fails | B3, `make signoff` |
+| TopMetal2 wide-line spacing | no violation, closest 5.000 um over 2458 um | B3, `make signoff` |
+| layout report | 88,773 cells, 1.454 mm2, 57.1%; insertion 2.44 to 2.79 ns, skew 0.35 ns at slow (nominal RC); failed in `make signoff` at the fast corner on a library pattern, mended in aabe7ac and passing when run alone | B3 |
+| clock-tree slew script | not needed: the SDC sets no clock-path slew limit | |
+| floorplan and scan targets | 22 of 22 items of the layout check | CI placement (P7) |
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-integration notes (`doc/integration.rst`), a bit-exact reference model
-(`model/`), the full RTL with unit tests (`tests/unit/`), the top-level
-testbench (`tb/`), constraints for `func` and `shift` (`constraints/`) and the
-flow through placement with scan (`flow/`).
+- Setup at slow misses by 0.148 ns on one endpoint of the register
+  read-back; the fix (commit 3cdf428) has not been through a routed run.
+- Two flip-flop outputs load 308 and 322 fF against 300 fF, which the ECO
+  stage leaves.
+- The DRC extra rules were left out, because two of their decks ran for
+  over two hours without finishing; on run B1 they found Slt.c.TM2 at five
+  TopMetal2 supply pins (40 um wide, 30 um allowed without slits), which
+  are unchanged.
+- The frozen outline (die 2656 x 1978 um) is not yet in the floorplan.
+- The cell count is about twice the plan's 31,000, and the FFT length stays
+  at 256 although 128 would come nearer it (the specification, section
+  Data path).
 
-Open: hold after extraction and electrical repair after routing, IR drop,
-current density, KLayout DRC and LVS, `make signoff` and the full sign-off
-run, which are the next work; the outline, which is fixed at RTL freeze. The
-cell count is about twice the plan's 31,000, and the FFT length stays at 256
-although 128 would come nearer it (the specification, section Data path).
-The run records in `runs/` say what each run measured and what it left out.
+Each sign-off miss stands in `signoff/pending`. The run records in `runs/`
+say what each run measured and what it left out.
 
 ## Using it
 
@@ -68,9 +90,15 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module under
     make ci          # the test command: model check, sign-off's lock, design, bench,
                      # coverage and mutants, four-state RTL run, flow through placement,
                      # layout check, early sign-off, scan shift simulation
+    make signoff     # the flow to GDS, every sign-off check, then the project's own
+                     # scripts on the final layout; build/signoff_steps.txt lists each step
+    make handoff     # GDS, LEF, Liberty at slow and fast, scan netlist with chain order,
+                     # SPEF, SDC and the IR report in build/handoff (after make signoff)
     make place       # synthesis, floorplan, power grid, scan, placement (build/flow)
-    make cts route final   # clock tree, routing, GDS (not closed yet)
+    make cts route final   # clock tree, routing, ECO stage, GDS
     make layout-check
+    make layout-report
+    make routed-image
     make cases       # regenerate tests/cases from the reference model
     make xcheck      # four-state simulation of RTL and netlist
     make scan-sim    # scan shift through every chain of the placed netlist
@@ -78,3 +106,6 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module under
     make ir-report   # IR and current density from a sign-off ir run
 
 `build/` holds every result; it may be a link to a cache folder.
+`runs/signoff.csv` holds the main figures of the last recorded run; it is
+written by `signoff run signoff/drogue_spm.toml --record` and compared by
+sign-off's record check.
