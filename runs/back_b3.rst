@@ -139,8 +139,12 @@ both modes (worst +0.045 ns at fast); clock-pin slew is 134 ps at typical
 
 The setup miss crosses the die twice, from the register block's address
 register to the epoch unit's history read-back select and back to the
-response register. Commit 3cdf428 registers that select in the epoch unit;
-it has not been through a routed run. The two capacitance misses are
+response register. Commit 3cdf428 registered that select in the epoch
+unit. Its CI placement (run P8) read -0.63 ns, TNS -7.48 ns, worst at
+``u_consist.error5[12]``, where run P7 had read -0.32 ns on the RTL before
+it, so the change was reverted: two flip-flops moved the placement enough
+to put the consistency unit's residual path, the design's least margin at
+every placement so far, beyond the bar. The two capacitance misses are
 flip-flops whose outputs run long routes, left after the ECO stage's first
 round; its second round repairs timing only. The record check needs
 ``runs/signoff.csv``, which a run with ``--record`` over the checks that

@@ -135,3 +135,13 @@ cells and macros over the core.
      - 0 (590 rules of the kit's main deck)
      - 1.45
      - 57.1%
+   * - P8
+     - 3cdf428
+     - detailed placement with placement repair (CI run from a clean clone); the change was reverted
+     - -0.63
+     - -7.48
+     - not judged
+     - not run
+     - not run
+     - 1.27
+     - 53.2%

@@ -24,20 +24,22 @@ the kit's main DRC rules.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3cdf428. It differs from what run B3 built in
-one change, a register on the epoch unit's read-back select, which the
-setup miss of run B3 called for and which no routed run has exercised yet.
-From here on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The outline is frozen with it: a die of
-2656 x 1978 um (core 2636 x 1958 um), 53% of run B3's routed standard-cell
-area and the macros, which sign-off now holds as goals. The committed
-floorplan still uses the trial die of 2560 x 1910 um.
+The RTL is frozen as run B3 built it: `rtl/` is unchanged since commit
+f7f3567. From here on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit. The first such change is known: run
+B3's setup miss calls for a register on the epoch unit's read-back select.
+It was committed and then reverted, because its CI placement (run P8) read
+-0.63 ns at the consistency unit's residual, beyond the placement bar, and
+it waits for a fix of that path's margin. The outline is frozen with the
+RTL: a die of 2656 x 1978 um (core 2636 x 1958 um), 53% of run B3's routed
+standard-cell area and the macros, which sign-off now holds as goals. The
+committed floorplan still uses the trial die of 2560 x 1910 um.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | setup WNS -0.148 ns on one endpoint (register read-back, fix committed, not yet run); every other endpoint met; placement -0.32 ns against the placement bar of -0.42 ns | B3 sign-off; P7 |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | setup WNS -0.148 ns on one endpoint (register read-back); every other endpoint met; placement -0.32 ns against the placement bar of -0.42 ns | B3 sign-off; P7 |
 | hold | met at slow and fast | met at slow, typical and fast in both modes, worst +0.045 ns (fast) | B3 sign-off |
 | utilization | 53% | 57.1% on the trial core; the frozen outline gives 53% | B3 sign-off |
 | static IR drop | 2% per rail at 1.25 times peak power | 1.20% (VSS) and 0.82% (VDD) at the workload's 118.4 mW, against sign-off's 1.6%; 1.50% at 1.25 times | B3 sign-off |
@@ -65,7 +67,9 @@ floorplan still uses the trial die of 2560 x 1910 um.
 ## What is open
 
 - Setup at slow misses by 0.148 ns on one endpoint of the register
-  read-back; the fix (commit 3cdf428) has not been through a routed run.
+  read-back. Its fix moved the placement of the residual path in the
+  consistency unit to -0.63 ns (run P8) and was reverted; that path has
+  the least margin of the design at every placement so far.
 - Two flip-flop outputs load 308 and 322 fF against 300 fF, which the ECO
   stage leaves.
 - The DRC extra rules were left out, because two of their decks ran for
