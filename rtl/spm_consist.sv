@@ -67,6 +67,19 @@ module spm_consist
     return {majority[22:0], 1'b0, x ^ y ^ z};
   endfunction
 
+  // |c - m| saturated to 16 bits, both differences formed side by side so
+  // that the magnitude needs no serial negation
+  function automatic logic [15:0] distance(input logic signed [17:0] centre,
+                                           input logic [15:0] mean);
+    logic signed [18:0] difference;
+    logic signed [18:0] difference_negated;
+    logic [18:0]        magnitude;
+    difference = $signed({centre[17], centre}) - $signed({3'b000, mean});
+    difference_negated = $signed({3'b000, mean}) - $signed({centre[17], centre});
+    magnitude = difference[18] ? difference_negated : difference;
+    return (|magnitude[18:16]) ? 16'hFFFF : magnitude[15:0];
+  endfunction
+
   // m + ((c - m) >>> s) as m - (m >> s) + (c >> s) - borrow, where the
   // borrow is (c mod 2**s) < (m mod 2**s). The caller passes c >> s,
   // c mod 2**s and two copies of s, one for each half of m >> s. Both
@@ -647,9 +660,8 @@ module spm_consist
     end
   end
 
-  // copies of the two selects for the residual's mean source alone, kept
-  // apart in synthesis so that the residual does not wait for the fanout
-  // of the mean update's selects
+  // copies of the two selects for the residual's source pick alone, kept
+  // apart in synthesis from the fanout of the mean update's selects
   (* keep *) always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       source_near4 <= 1'b0;
@@ -678,7 +690,6 @@ module spm_consist
   logic [31:0]        limit4;
   close_t             info4;
   logic [15:0]        memory_mean;
-  logic [15:0]        mean_source;
   logic [15:0]        older_mad;
   logic [15:0]        near_mean_next;
   logic [15:0]        older_mean_next;
@@ -687,9 +698,9 @@ module spm_consist
   logic               pick_older_mean;
   logic               pick_memory_mean;
   logic [15:0]        mean_next;
-  logic signed [18:0] residual;
-  logic signed [18:0] residual_negated;
-  logic [18:0]        magnitude;
+  logic [15:0]        near_error;
+  logic [15:0]        older_error;
+  logic [15:0]        memory_error;
   logic [15:0]        error_size;
 
   assign centre_total = centre_sum3 + centre_carry3;
@@ -722,21 +733,16 @@ module spm_consist
                    | ({16{pick_memory_mean}} & memory_mean_next)
                    | ({16{~slot4.seeded}} & cn0_4);
 
-  // r = cn0 - mean - e, its magnitude without a serial negation
-  always_comb begin
-    if (source_near4) begin
-      mean_source = stat5_mean;
-    end else if (source_older4) begin
-      mean_source = older_mean4;
-    end else begin
-      mean_source = memory_mean;
-    end
-  end
-
-  assign residual = $signed({centre4[17], centre4}) - $signed({3'b000, mean_source});
-  assign residual_negated = $signed({3'b000, mean_source}) - $signed({centre4[17], centre4});
-  assign magnitude = residual[18] ? residual_negated : residual;
-  assign error_size = (|magnitude[18:16]) ? 16'hFFFF : magnitude[15:0];
+  // r = cn0 - mean - e, one saturated magnitude per mean source
+  // The source is picked after the subtraction, so the select's fanout tree
+  // runs beside the adders rather than ahead of them. The pick is a mask, to
+  // keep resource sharing from moving it back in front.
+  assign near_error = distance(centre4, stat5_mean);
+  assign older_error = distance(centre4, older_mean4);
+  assign memory_error = distance(centre4, memory_mean);
+  assign error_size = ({16{source_near4}} & near_error)
+                    | ({16{~source_near4 & source_older4}} & older_error)
+                    | ({16{~source_near4 & ~source_older4}} & memory_error);
 
   // spread source for stage 5 other than the update just ahead
   always_comb begin

@@ -293,8 +293,17 @@ module spm_epoch
     end
   end
 
+  // The word select is registered from the address, which stands from
+  // before the request rises until the access ends, so the register block's
+  // read-back path starts at this unit's own flops.
+  logic [1:0] ring_select;
+
+  always_ff @(posedge clk) begin
+    ring_select <= mem_addr[1:0];
+  end
+
   always_comb begin
-    case (mem_addr[1:0])
+    case (ring_select)
       2'd0: mem_rdata = hist_capture0[31:0];
       2'd1: mem_rdata = hist_capture0[63:32];
       2'd2: mem_rdata = hist_capture1[31:0];
