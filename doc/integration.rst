@@ -1,14 +1,12 @@
 Drogue-SPM integration
 ======================
 
-Drogue-SPM is placed as a hard block of 2560 by 1910 um (die). Its core is
-2540 by 1890 um, 2539.68 by 1886.22 um once snapped to whole sites
-(0.48 um) and rows (3.78 um), and lies 10.08 um inside the die at the west
-and east edges and 11.34 um at the south edge. The core grew from the
-planned 2260 by 1680 um at the first placement of the full design. The
-outline is fixed at RTL freeze. Until then these figures may change, and
-the pin positions below with them, but not the pin order or the edge of any
-pin.
+Drogue-SPM is placed as a hard block of 2656 by 1978 um (die), the outline
+fixed at RTL freeze. Its core is 2636 by 1958 um, 2635.68 by 1954.26 um once
+snapped to whole sites (0.48 um) and rows (3.78 um). The core lies 10.08 um
+inside the die at the west edge, 10.24 um at the east edge, 11.34 um at the
+south edge and 12.40 um at the north edge. The positions below are read from
+the placed database of run P9, the first placement on this outline.
 
 Two neighbours abut the north edge: the correlator bank over the west half
 and the front end over the east half. The register ring, the alarm output,
@@ -92,18 +90,19 @@ one.
      - in
 
 The 91 correlator pins are spread evenly from 40 um east of the core's west
-edge to 100 um short of the centre (x 49.92 to 1179.84 um in die
-coordinates, about 12.5 um apart). ``clk`` stands at the centre (x
-1280.16 um). The 109 front-end pins are spread evenly from 100 um east of
-the centre to 40 um short of the core's east edge (x 1380.00 to 2509.92 um,
-about 10.5 um apart). The placer rounds each position to the Metal4 track grid (0.48 um).
+edge to 100 um short of the centre (x 49.92 to 1227.84 um in die
+coordinates, about 13.1 um apart). ``clk`` stands at the centre (x
+1328.16 um). The 109 front-end pins are spread evenly from 100 um east of
+the centre to 40 um short of the core's east edge (x 1428.00 to 2605.92 um,
+about 10.9 um apart). The placer rounds each position to the Metal4 track grid (0.48 um).
 
 West edge
 ---------
 
 The west pins sit in the north band, above the west macro column, from
 10 um above the band's lower edge to 10 um below the core's top edge (y
-1661.52 to 1887.48 um, about 4.7 um apart). From south to north:
+1725.78 to 1955.52 um, about 4.8 um apart). The band is the top 250 um of
+the core. From south to north:
 
 .. list-table:: West edge, south to north
    :header-rows: 1
@@ -128,9 +127,11 @@ are in the ``clk`` domain and chain 7 in the ``ring_clk`` domain.
 South edge and supply
 ---------------------
 
-The supply pins are the block's only supply connections. Each is 40 um wide
-on TopMetal2, reaches the die's south edge, and is centred on a TopMetal1
-strap of its own net. They alternate, ``VDD`` first from the west, one in
+The supply pins are the block's only supply connections. Each is 30 um wide
+on TopMetal2, the widest shape that the kit's slit rule (Slt.c.TM2) allows
+without slits, reaches the die's south edge, and is centred on a TopMetal1
+strap of its own net. The pin centres lie at x 130.08, 375.08, 690.08,
+935.08, 1180.08, 1425.08, 1740.08, 1985.08, 2230.08 and 2545.08 um. They alternate, ``VDD`` first from the west, one in
 each tenth of the core's width. A ``VDD`` pin runs up into the southern
 ``VDD`` strap of TopMetal2 (it reaches about 30 um into the die). A ``VSS``
 pin stops 5 um short of that strap and joins its TopMetal1 strap through
@@ -164,9 +165,10 @@ TopMetal2 5 um from the block's wherever they run side by side for more than
      - rows
 
 Signals route on Metal2 to TopMetal1, with Metal1 for cell pins. TopMetal2
-carries no signal. At the workload's power of about 80 mW (67 mA a rail),
-the grid is sized for 4.6 mV along TopMetal1, about 1 mV in TopMetal2 from
-the pins (2.4 mV for ``VSS``, whose pins reach their strap through
-TopMetal1) and under 1 mV in rails and vias, within the 19 mV (1.6%)
-budget, and for no more than 70% of any layer's or cut's current density
-limit at 1.25 times that current.
+carries no signal. The grid is sized in the Drogue-SPM specification
+(section Floorplan, Power grid) for the workload power that run B3 measured,
+118.4 mW (98.7 mA a rail at 1.2 V): an estimated static drop of 9.7 mV on
+``VDD`` and 15.2 mV on ``VSS`` within the 19.2 mV (1.6%) budget, and no
+layer or cut above 70% of its current density limit at 1.25 times that
+current. Run B3 measured 1.20% on ``VSS`` at the workload and 1.50% at 1.25
+times it.

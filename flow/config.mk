@@ -55,8 +55,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_hier.tcl
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # outline, fixed at RTL freeze; every script reads the boxes from the database
-export DIE_AREA = 0 0 2560 1910
-export CORE_AREA = 10 10 2550 1900
+export DIE_AREA = 0 0 2656 1978
+export CORE_AREA = 10 10 2646 1968
 
 # floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

@@ -4,10 +4,10 @@
 # top macro of each column turns its pins up into the north band.
 
 # sourced inside the flow's procedures, so these tables are declared global
-global macro_band_bottom macro_channel macro_back macro_window_lift
+global macro_band_height macro_channel macro_back macro_window_lift
 global macro_channel_density macro_plan macro_expected
 
-set macro_band_bottom 1640.0
+set macro_band_height 250.0
 set macro_channel 80.0
 set macro_back 20.0
 set macro_window_lift 10.0
@@ -35,13 +35,19 @@ set macro_plan [dict create \
     {u_ram 1P_256x16 MX}
   }]
 
-# expected lower-left y above the core's bottom edge, which the derived
-# positions must meet to 0.1 um: the planned stack, raised with the north
-# band by the 210 um that the core grew at the first placement
+# expected depth of each macro's lower edge below the core's top edge,
+# which the derived positions must meet to 0.1 um on any outline
 set macro_expected [dict create \
-  u_stats 1503.0 u_hist0 1291.7 u_hist1 1020.4 u_avg2 863.4 u_floor2 646.4 \
-  u_avg1 489.4 u_floor1 272.5 u_delay0 1420.2 u_delay1 1263.3 \
-  u_delay2 1046.3 u_delay3 961.9 u_avg0 725.0 u_floor0 508.0 u_ram 1650.0]
+  u_stats 387.0 u_hist0 598.3 u_hist1 869.6 u_avg2 1026.6 u_floor2 1243.6 \
+  u_avg1 1400.6 u_floor1 1617.5 u_delay0 469.8 u_delay1 626.7 u_delay2 843.7 \
+  u_delay3 928.1 u_avg0 1165.0 u_floor0 1382.0 u_ram 240.0]
+
+# bottom of the north band, from the core box
+proc macro_band_bottom { } {
+  global macro_band_height
+  lassign [flow_core_box] core_lx core_ly core_ux core_uy
+  return [expr { $core_uy - [flow_dbu $macro_band_height] }]
+}
 
 # Gap between two macros stacked in a column: facing pin edges share a
 # channel, backs keep their distance, and a pin edge that faces a back
@@ -133,27 +139,25 @@ proc macro_pins_on_track { inst } {
 proc macro_report_plan { } {
   global macro_plan macro_expected
   lassign [flow_core_box] core_lx core_ly core_ux core_uy
-  set height [flow_um [expr { $core_uy - $core_ly }]]
   set misses 0
-  puts "macro plan (y above the core's bottom edge, um)"
+  puts "macro plan (x from the core's west edge, depth below its top edge, um)"
   foreach column {west east north} {
     foreach entry [dict get $macro_plan $column] {
       lassign $entry wrapper size orient
       set inst [flow_find_macro $wrapper $size]
       set box [$inst getBBox]
       set x [flow_um [expr { [$box xMin] - $core_lx }]]
-      set y [flow_um [expr { [$box yMin] - $core_ly }]]
+      set depth [flow_um [expr { $core_uy - [$box yMin] }]]
       set expected [dict get $macro_expected $wrapper]
       lassign [macro_pins_on_track $inst] on total
-      puts [format "  %-6s %-9s %-2s x %8.2f y %8.2f expected %7.1f  pins on track %d/%d" \
-        $column $wrapper $orient $x $y $expected $on $total]
-      if { abs($y - $expected) > 0.1 } {
+      puts [format "  %-6s %-9s %-2s x %8.2f depth %8.2f expected %7.1f  pins on track %d/%d" \
+        $column $wrapper $orient $x $depth $expected $on $total]
+      if { abs($depth - $expected) > 0.1 } {
         incr misses
       }
     }
   }
-  # the expected figures hold for the planned outline only
-  if { $misses > 0 && abs($height - 1678.32) < 1.0 } {
+  if { $misses > 0 } {
     flow_fail "$misses macros off their expected positions"
   }
 }

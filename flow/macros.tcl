@@ -16,7 +16,7 @@ foreach column {west east} {
     set height [$master getHeight]
 
     if { $upper eq "" } {
-      set top [expr { $core_ly + [flow_dbu $macro_band_bottom] }]
+      set top [macro_band_bottom]
     } else {
       lassign $upper upper_inst upper_orient upper_y
       set gap [macro_gap $upper_orient $orient]
@@ -49,7 +49,7 @@ set neighbour [flow_find_macro u_delay0 2P_512x32]
 set width [[$inst getMaster] getWidth]
 set x [expr { [[$neighbour getBBox] xMin] - [flow_dbu $macro_back] - $width }]
 set x [macro_snap_down $x [macro_track_residue [$inst getMaster]]]
-set y [expr { $core_ly + [flow_dbu [expr { $macro_band_bottom + $macro_window_lift }]] }]
+set y [expr { [macro_band_bottom] + [flow_dbu $macro_window_lift] }]
 $inst setOrient $orient
 $inst setLocation $x $y
 $inst setPlacementStatus LOCKED

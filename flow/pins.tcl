@@ -68,7 +68,7 @@ set west [concat \
   ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8] \
   alm_ready alm_valid [bus alm_vector 8]]
 
-set band_bottom [expr { $core_ly + $macro_band_bottom }]
+set band_bottom [flow_um [macro_band_bottom]]
 set count [llength $west]
 set from [expr { $band_bottom + 10 }]
 set to [expr { $core_uy - 10 }]

@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/lib.tcl
 
 # Supply pins: five VDD and five VSS on TopMetal2 along the south edge,
-# 40 um wide, alternating, each centred on a TopMetal1 strap of its net.
+# alternating, each centred on a TopMetal1 strap of its net. They are 30 um
+# wide, the widest TopMetal2 that the kit's slit rule (Slt.c.TM2) allows
+# without slits.
 # A VDD pin runs up into the southern VDD strap of TopMetal2. A VSS pin
 # stops 5 um short of it (TM2.bR); its TopMetal1 strap is carried down to
 # the die edge under it and joined through TopVia2 cuts.
@@ -50,7 +52,7 @@ foreach box [supply_shapes $vdd $top2] {
 set vdd_strap_bottom [$lowest yMin]
 set vdd_strap_top [$lowest yMax]
 
-set pin_width [flow_dbu 40.0]
+set pin_width [flow_dbu 30.0]
 set pin_gap [flow_dbu 5.0]
 set slot [expr { ($core_ux - $core_lx) / 10 }]
 set pins {}

@@ -62,7 +62,7 @@ judge settings {
     }
     source $file
   }
-  set want [dict create CORNERS "slow fast" NUM_CORES 8 DIE_AREA "0 0 2560 1910" \
+  set want [dict create CORNERS "slow fast" NUM_CORES 8 DIE_AREA "0 0 2656 1978" \
     MAX_ROUTING_LAYER TopMetal1 ABC_AREA 1 REMOVE_ABC_BUFFERS 1]
   set wrong {}
   dict for {name value} $want {
@@ -86,7 +86,7 @@ judge outline {
   set core_w [flow_um [expr { $core_ux - $core_lx }]]
   set core_h [flow_um [expr { $core_uy - $core_ly }]]
   # the core snaps to whole sites and rows, 0.48 by 3.78 um
-  set ok [expr { $die_w == 2560.0 && $die_h == 1910.0 && abs($core_w - 2540.0) < 0.48 && abs($core_h - 1890.0) < 3.78 }]
+  set ok [expr { $die_w == 2656.0 && $die_h == 1978.0 && abs($core_w - 2636.0) < 0.48 && abs($core_h - 1958.0) < 3.78 }]
   item outline $ok "die $die_w x $die_h, core $core_w x $core_h um"
 }
 
@@ -128,9 +128,9 @@ judge macro_plan {
       if { [$inst getOrient] ne $orient } {
         lappend faults "$wrapper is [$inst getOrient], planned $orient"
       }
-      set y [flow_um [expr { [$box yMin] - $core_ly }]]
-      if { abs($y - [dict get $macro_expected $wrapper]) > 0.1 } {
-        lappend faults "$wrapper at y $y, expected [dict get $macro_expected $wrapper]"
+      set depth [flow_um [expr { $core_uy - [$box yMin] }]]
+      if { abs($depth - [dict get $macro_expected $wrapper]) > 0.1 } {
+        lappend faults "$wrapper at depth $depth below the core top, expected [dict get $macro_expected $wrapper]"
       }
       if { $column eq "west" && [$box xMin] - $core_lx >= [flow_dbu 0.48] } {
         lappend faults "$wrapper is not flush with the west core edge"
@@ -138,7 +138,7 @@ judge macro_plan {
       if { $column eq "east" && $core_ux - [$box xMax] >= [flow_dbu 0.48] } {
         lappend faults "$wrapper is not flush with the east core edge"
       }
-      if { $column eq "north" && [$box yMin] < $core_ly + [flow_dbu $macro_band_bottom] } {
+      if { $column eq "north" && [$box yMin] < [macro_band_bottom] } {
         lappend faults "$wrapper is below the north band"
       }
     }
@@ -336,7 +336,7 @@ judge supply_pins {
       if { [$box yMin] != [$die yMin] } {
         lappend faults "[$bterm getName] pin off the south edge"
       }
-      if { [$box xMax] - [$box xMin] != [flow_dbu 40.0] } {
+      if { [$box xMax] - [$box xMin] != [flow_dbu 30.0] } {
         lappend faults "[$bterm getName] pin [um [expr { [$box xMax] - [$box xMin] }]] um wide"
       }
     }
@@ -350,7 +350,7 @@ judge supply_pins {
   }
   set faults [lsort -unique $faults]
   item supply_pins [expr { [llength $faults] == 0 }] \
-    [expr { [llength $faults] ? "[llength $pins] pins: [join [lrange $faults 0 8] {; }]" : "five VDD and five VSS on TopMetal2, 40 um, alternating, south edge only" }]
+    [expr { [llength $faults] ? "[llength $pins] pins: [join [lrange $faults 0 8] {; }]" : "five VDD and five VSS on TopMetal2, 30 um, alternating, south edge only" }]
 }
 
 # TM2.bR: wide TopMetal2 of different nets running side by side for over
