@@ -5,7 +5,7 @@ Drogue-SPM is the spectral-power spoof monitor of a GNSS timing receiver. It
 watches the spectrum of three bands (L1/E1, L2, L5/E5a) and the C/N0 estimates
 of the correlator bank, and raises an 8-bit alarm vector once per batch of
 channel estimates. It is one flat block, ``drogue_spm``, in IHP SG13G2 with a
-120 MHz core clock, about 31,000 standard cells and 14 SRAM macros.
+120 MHz core clock, about 58,000 logic cells and 14 SRAM macros.
 
 What is seen at the ports and registers is given in the interface
 specification (Drogue-SPM interface). This document gives the data path
@@ -61,11 +61,12 @@ logic cells, buffers and ties aside, against the 31,000 of the plan. The FFT
 holds about half of them, most in its three complex multipliers, since the
 kit has no full-adder cell. From the FFT's per-stage cell counts, a 128-point
 transform would drop one stage pair's multiplier, butterflies and delay
-control, about 5,000 cells (an estimate, not synthesized), and 512 points
-would add about as many. A length of 128 would therefore come nearer the
-plan, yet still 70% over it. The length stays at 256, with the choice open,
-because 128 changes the memory list that the requirements give, the refresh
-interval and every test case.
+control, about 5,000 cells (an estimate, not synthesized), which would still
+leave the design 70% over the plan. The kit has no 128-deep SRAM either, so
+at 128 points the window, bin-average and floor memories would stay at their
+256-word macros and half empty. The length is therefore fixed at 256, and
+the planned size is corrected to the trial synthesis count of about 58,000
+logic cells.
 
 Notation
 ~~~~~~~~
@@ -518,7 +519,9 @@ with scan, the clock tree, repair buffers and antenna diodes in and filler
 cells out, 57.1% of the grown core with the macros' 1.280 mm2. At 53% this
 calls for a core of 5.16 mm2. With the ratio kept at 1.35, the frozen
 outline is a core of 2636 x 1958 um in a die of 2656 x 1978 um, and the
-columns keep their widths, so the extra width falls to the centre.
+columns keep their widths, so the extra width falls to the centre. Every
+run from P9 on uses it. The scripts read the core box from the database and
+place the north band, the columns and the pins from it.
 
 All macro pins lie on the bottom edge, so macros are used in R0 or MX, in
 pairs whose pin edges face a shared channel of standard-cell rows. A channel
@@ -532,7 +535,8 @@ memories. The east column, flush with the east edge, holds the FFT delays
 and the L1 bin memories. Both columns are 784.5 um wide. The stacks hang
 from the north band, so the extra height of the grown core lies below them.
 
-The north band, the top 250 um of the core (y 1640 to 1890 um), holds the
+The north band, the top 250 um of the core (y 1715.6 to 1965.6 um in die
+coordinates), holds the
 interface logic under the north pins. Its east part holds the ingress,
 window and FFT stage 0 over delay 0 with the window macro. Its west part holds the consistency unit over the
 statistics macro, beside the alarm and ring pins on the west edge. The FFT
@@ -540,3 +544,152 @@ runs down the east column (stages 1 and 2 in the delay 1 and 2 channel, stage
 3 in the delay 3 channel) into the centre, which holds stages 4 to 7, the
 complex multipliers, the squarer and the epoch unit next to the history
 channel.
+
+Power grid
+~~~~~~~~~~
+
+The block is supplied through five ``VDD`` and five ``VSS`` pins on
+TopMetal2 along the south edge, each 30 um wide and centred on a TopMetal1
+strap of its net. TopMetal2 wider than 30 um in both directions needs slits
+(rule Slt.c, SG13G2 Layout Rules, section 7.3), and the grid has none, so
+no TopMetal2 shape, pins included, may exceed that width. A ``VDD`` pin runs
+up into the southern ``VDD`` strap of TopMetal2. A ``VSS`` pin stops 5 um
+short of that strap and joins its TopMetal1 strap through one TopVia2 array.
+
+The grid is sized for the workload power that run B3 measured at the
+typical corner, 118.4 mW, which is 98.7 mA a rail at 1.2 V. The static drop
+must stay within 1.6% (19.2 mV) at that current. At 1.25 times the current
+(123.3 mA), no layer or cut may carry more than 70% of the DC current
+density given in the kit's technology LEF. The figures below are for the
+frozen core of 2636 x 1958 um. On run B3's core of 2540 x 1890 um they
+differ by less than 0.2 mV.
+
+.. list-table:: Layer data from the technology LEF
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - DC current density
+     - 70% of it
+   * - Metal1
+     - 0.135 ohm/sq
+     - 1 mA/um
+     - 0.31 mA in a 0.44 um rail
+   * - TopMetal1
+     - 0.021 ohm/sq
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 0.0145 ohm/sq
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 20 ohm a cut
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 4 ohm a cut
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - TopVia2
+     - 2.2 ohm a cut
+     - 10 mA a cut
+     - 7.0 mA a cut
+
+The TopMetal1 straps carry the current north from the south edge. There are
+37 a net (38 for ``VSS``), so a strap carries 2.7 mA over 1950 um, or 5.1
+ohm. The load is drawn evenly along its length, so the far end drops
+I R / 2 = 6.8 mV.
+
+A pin carries a fifth of the current, 19.7 mA, and feeds the strap it is
+centred on directly. The rest of its 527 um share of the width is reached
+along the southern TopMetal2 strap of its net, which carries 8.5 mA each
+way, falling to nothing over 264 um (0.38 ohm), and drops 1.6 mV. Each
+TopMetal1 strap then takes its 2.7 mA through the 20 TopVia2 cuts at its
+crossing (0.11 ohm), another 0.3 mV. A ``VDD`` pin adds 0.25 mV between the
+die edge and its strap. The first ``VSS`` pin and the last ``VDD`` pin from
+the west serve 395 um on their outer side, which along the southern strap
+alone would drop 4.2 mV. The TopMetal2 straps further north share that
+current, and run B3's worst ``VSS`` drop lay far from either end of the core
+(x 1819 um, y 1652 um).
+
+A ``VSS`` pin reaches its TopMetal2 strap through its own TopVia2 array
+(2.2 mV), 33 um of TopMetal1 (1.7 mV) and the array where that strap
+crosses the southern ``VSS`` strap (1.9 mV), 5.8 mV in all. This is why
+``VSS`` drops more than ``VDD``.
+
+The Metal1 rails (0.31 ohm/um) are tied down at every TopMetal1 strap of
+their net, so no point of a rail lies more than 35 um from a via stack. A
+stack has two cuts a level, 42 ohm from Metal1 to TopMetal1. Run B3 has
+about 6,400 stacks a net, so a stack carries 15 uA on average and drops
+0.65 mV, and a rail drops 0.04 mV midway between two stacks.
+
+.. list-table:: Static drop at 98.7 mA (mV)
+   :header-rows: 1
+
+   * - path
+     - ``VDD``
+     - ``VSS``
+   * - TopMetal1 straps
+     - 6.8
+     - 6.8
+   * - southern TopMetal2 strap
+     - 1.6
+     - 1.6
+   * - TopVia2 at the crossings
+     - 0.3
+     - 0.3
+   * - pin
+     - 0.25
+     - 5.8
+   * - via stacks and rails
+     - 0.7
+     - 0.7
+   * - total
+     - 9.7 (0.81%)
+     - 15.2 (1.27%)
+   * - run B3, measured
+     - 9.8 (0.82%)
+     - 14.4 (1.20%)
+
+The estimate leaves out the current that the mesh shares between straps,
+yet it lies within 0.8 mV of the measurement. The 4.0 mV left on ``VSS``
+must cover Metal5 at the SRAMs and clusters of load, where five times the
+mean density at the stacks and rails adds 2.8 mV. At 1.25 times the
+workload, run B3 measured 1.50% (18.0 mV) on ``VSS``.
+
+These two pins serve a quarter of the width each, the others a fifth, so
+they set the density in and near the pins. The figures are at 123.3 mA.
+
+.. list-table:: Current density at 1.25 times the workload
+   :header-rows: 1
+
+   * - shape
+     - current
+     - share of the 70% limit
+   * - end pin, 30 um of TopMetal2
+     - 30.8 mA, 1.03 mA/um
+     - 0.09
+   * - southern TopMetal2 strap beside an end pin
+     - 18.5 mA, 1.85 mA/um
+     - 0.17
+   * - TopMetal1 strap under a ``VSS`` end pin
+     - 30.8 mA, 3.85 mA/um
+     - 0.37
+   * - TopVia2 array under a ``VSS`` end pin, 20 cuts
+     - 1.54 mA a cut
+     - 0.22
+   * - TopMetal1 strap
+     - 3.3 mA, 0.42 mA/um
+     - 0.04
+   * - Metal1 rail, either side of a stack
+     - 9.6 uA
+     - 0.03
+   * - Via1 to Via4, TopVia1 cut
+     - 9.6 uA
+     - 0.03, 0.01
+
+A 30 um pin would carry its share at 1.25 times the workload in 2.8 um of
+width, so five pins a net at 30 um need no change in number or length. Run
+B3 measured a worst share of 0.42 of the limit, on a Metal1 rail, with the
+straps and vias at 0.30 or less.

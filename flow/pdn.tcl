@@ -5,26 +5,34 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Sizing, at the workload's 80 mW (67 mA a rail at 1.2 V) against the
-# 19 mV budget (1.6%), with current density at 1.25 times that (83 mA):
+# Sizing, at run B3's workload power of 118.4 mW (99 mA a rail at 1.2 V)
+# against the 19.2 mV budget (1.6%) on the 2636 x 1958 um core, with
+# current density at 1.25 times that (123 mA):
 #
-# TopMetal1 (21 mohm/sq), 8 um straps, one per net every 70 um: 36 a net
-#   over the 2540 um core, 1.9 mA each, 5.0 ohm over 1890 um; fed from the
-#   south and drawn along the length, the far end drops I R / 2 = 4.7 mV
-#   (budget 8).
+# TopMetal1 (21 mohm/sq), 8 um straps, one per net every 70 um: 37 a net,
+#   2.7 mA each, 5.1 ohm over 1950 um; fed from the south and drawn along
+#   the length, the far end drops I R / 2 = 6.8 mV.
 # TopMetal2 (14.5 mohm/sq), 10 um straps in VDD/VSS pairs 5 um apart every
-#   70 um. A pin feeds one strap of its net directly; the rest of its
-#   508 um share reaches the other straps along the southern pair, about
-#   6 mA falling to nothing over 254 um: 1.1 mV (budget 2). The VSS pins
-#   reach their strap over 40 um of TopMetal1 first: 1.4 mV more.
+#   70 um, and five 30 um pins a net at 19.7 mA. A pin feeds one strap of
+#   its net directly; the rest of its 527 um share reaches the other straps
+#   along the southern pair, 8.5 mA falling to nothing over 264 um: 1.6 mV.
+#   Each strap then takes its 2.7 mA through the 20 TopVia2 cuts of its
+#   crossing (2.2 ohm a cut): 0.3 mV. A VDD pin adds 0.25 mV of its own.
+# The VSS pins reach their strap through one TopVia2 array, 33 um of
+#   TopMetal1 and the crossing array: 2.2 + 1.7 + 1.9 = 5.8 mV more.
 # Rails (Metal1, 0.44 um, 0.31 ohm/um) are tied down at most 35 um from a
-#   stack, under 0.1 mV even at five times the mean density; stacks of two
-#   cuts a level (20 ohm a cut, 4 on TopVia1) carry about 12 uA: 0.5 mV.
-#   Budget for vias, rails and Metal5 together: 4 mV.
-# Density at 83 mA, against 70% of DCCURRENTDENSITY: a pin's strap
-#   carries 17 mA in 8 um (2.1 mA/um of 10.5), a pin 17 mA in 40 um of
-#   TopMetal2 (0.4 of 11.2), a rail 7 uA (of 0.31 mA), a stack cut 8 uA
-#   (of 0.28 mA on Via1 to Via4).
+#   stack, 0.04 mV at the mean density; stacks of two cuts a level (20 ohm
+#   a cut, 4 on TopVia1, 42 ohm in all) carry 15 uA: 0.65 mV.
+# Totals: VDD 9.7 mV, VSS 15.2 mV. The 4 mV left on VSS covers Metal5 at
+#   the SRAMs and clusters of load (five times the mean density at the
+#   stacks and rails adds 2.8 mV). Run B3 measured 1.20% on VSS, 1.50% at
+#   1.25 times the workload.
+# Density at 123 mA, against 70% of DCCURRENTDENSITY: an end pin serves up
+#   to a quarter of the width, 31 mA in 30 um of TopMetal2 (1.0 mA/um of
+#   11.2) and for VSS in its 8 um strap (3.9 of 10.5) and 20 TopVia2 cuts
+#   (1.5 mA of 7.0 a cut); a rail carries 10 uA (of 0.31 mA), a stack cut
+#   10 uA (of 0.28 mA on Via1 to Via4). Run B3's worst was 0.42 of the
+#   limit, on a rail.
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE

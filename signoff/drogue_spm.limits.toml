@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 31,000 standard cells planned; ceiling at twice that, since synthesis settings alone move the count by half
+# planned at about 31,000 standard cells; the trial synthesis at FFT length 256 held about 58,000 logic cells,
+# and the length stays at 256 because the kit has no 128-deep SRAM, so the planned size is corrected to that count
 cells = 62000
 
 [limits]
@@ -78,3 +79,10 @@ max = 768
 [[goal]]
 figure = "bench_max_alarm_latency_cycles"
 max = 73
+
+# outline fixed at RTL freeze: 53% utilization of the first routed run's standard-cell area and the macros,
+# die 2656 x 1978 um (1.34:1)
+[[goal]]
+figure = "die_area_um2"
+min = 5250000
+max = 5253568

@@ -1,4 +1,4 @@
-# TopMetal2 wide-line spacing (TM2.bR)
+# TopMetal2 wide-line spacing (TM2.bR) and slit-free width (Slt.c.TM2)
 #
 #   make tm2-check                      final GDS, else the final or routed odb
 #   make tm2-check TM2_LAYOUT=FILE      any .gds, .oas, .def or .odb
@@ -19,7 +19,7 @@ TM2_RUN = $(TM2_PYTHON) $(TM2_SCRIPT) $(TM2_LAYOUT) $(addprefix --lef ,$(TM2_LEF
 .PHONY: tm2-check tm2-self-test tm2-layout
 
 tm2-layout:
-	@test -n "$(TM2_LAYOUT)" || { echo "TM2.bR: no 6_final.gds, 6_final.odb or 5_route.odb in $(TM2_RESULTS); set TM2_LAYOUT"; exit 2; }
+	@test -n "$(TM2_LAYOUT)" || { echo "TopMetal2: no 6_final.gds, 6_final.odb or 5_route.odb in $(TM2_RESULTS); set TM2_LAYOUT"; exit 2; }
 
 tm2-check: tm2-layout
 	$(TM2_RUN) --report $(TM2_REPORT)

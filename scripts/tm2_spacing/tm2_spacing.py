@@ -20,6 +20,14 @@ RANGE_UM = 2 * SPACE_UM
 
 SELF_TEST_SPACE_UM = 4.0
 
+# Slt.c (SG13G2 Layout Rules, section 7.3 Metal Slits): TopMetal2 wider than
+# 30 um needs slits. Width is the smaller side, so a part fails only where a
+# square of more than 30 um fits inside the metal, as in the kit's deck.
+SLIT_FREE_UM = 30.0
+
+# the supply pins' former width, for the layout self-test
+SELF_TEST_PIN_UM = 40.0
+
 # drawing and pin purposes; fill (134/22) is left to the kit's fill rules
 TOP_METAL2 = [(134, 0), (134, 2)]
 
@@ -150,6 +158,29 @@ def measure(region, dbu):
     return wide, sorted(pairs, key=lambda pair: (pair.distance(), pair.bbox().left, pair.bbox().bottom))
 
 
+def over_wide(region, dbu):
+    half = round(SLIT_FREE_UM / 2 / dbu)
+    core = region.sized(-half)
+    parts = (core.sized(half) & region).merged()
+    return sorted(parts.each(), key=lambda part: (part.bbox().left, part.bbox().bottom))
+
+
+def nets_at(nets, part):
+    touched = db.Region(part)
+    return sorted(name for name, shapes in nets.items() if not (shapes & touched).is_empty())
+
+
+def describe_part(part, dbu, names):
+    box = part.bbox()
+    text = (f"{box.width() * dbu:.3f} x {box.height() * dbu:.3f} um at ({box.left * dbu:.3f}, "
+            f"{box.bottom * dbu:.3f}) - ({box.right * dbu:.3f}, {box.top * dbu:.3f})")
+    if not part.is_box():
+        text += " (bounding box of a non-rectangular part)"
+    if names:
+        text += f", {', '.join(names)}"
+    return text
+
+
 def describe(pair, dbu):
     box = pair.bbox()
     run = min(pair.first.length(), pair.second.length())
@@ -167,12 +198,13 @@ def check(layout, name):
     violations = [pair for pair in pairs if pair.distance() < limit]
     nets = nets_of(layout)
     touches = shorts(nets)
+    too_wide = over_wide(region, dbu)
 
     lines = [
-        f"TM2.bR: {SPACE_UM:g} um between TopMetal2 lines where one is wider than {WIDE_UM:g} um "
-        f"and the parallel run is more than {RUN_UM:g} um",
         f"layout: {name} (top cell {layout.top_cell().name})",
         f"TopMetal2: {region.count()} shapes, {wide.count()} parts wider than {WIDE_UM:g} um",
+        f"TM2.bR: {SPACE_UM:g} um between TopMetal2 lines where one is wider than {WIDE_UM:g} um "
+        f"and the parallel run is more than {RUN_UM:g} um",
         f"pairs checked: {len(pairs)} (facing edges within {RANGE_UM:g} um of a wide part, "
         f"parallel run over {RUN_UM:g} um)",
     ]
@@ -180,6 +212,13 @@ def check(layout, name):
         lines.append(f"closest: {describe(pairs[0], dbu)}")
     lines.append(f"violations: {len(violations)}")
     lines.extend(f"  violation: {describe(pair, dbu)}" for pair in violations)
+    lines.append(f"TM2.bR: {'FAIL' if violations else 'PASS'}")
+
+    lines.append(f"Slt.c.TM2: TopMetal2 at most {SLIT_FREE_UM:g} um wide (smaller side) without slits")
+    lines.append(f"parts over {SLIT_FREE_UM:g} um: {len(too_wide)}")
+    lines.extend(f"  over {SLIT_FREE_UM:g} um: {describe_part(part, dbu, nets_at(nets, part))}"
+                 for part in too_wide)
+    lines.append(f"Slt.c.TM2: {'FAIL' if too_wide else 'PASS'}")
 
     # Shapes of different nets merge into one, and a short then hides
     # every space around it. Only a DEF or odb input names the nets.
@@ -189,8 +228,8 @@ def check(layout, name):
                      f"({box.right * dbu:.3f}, {box.top * dbu:.3f})" for first, second, box in touches)
     else:
         lines.append("nets on TopMetal2: not named in this input, so shorts are not checked")
-    failed = violations or touches
-    lines.append(f"TM2.bR: {'FAIL' if failed else 'PASS'}")
+    failed = violations or too_wide or touches
+    lines.append(f"TopMetal2: {'FAIL' if failed else 'PASS'}")
     print("\n".join(lines))
     return VIOLATIONS if failed else CLEAN, lines
 
@@ -242,6 +281,38 @@ def moved_strap(layout):
     return result, chosen
 
 
+# the supply pins on the south edge, each widened about its centre, and those
+# of them now over the limit both ways
+def widened_pins(layout):
+    dbu = layout.dbu
+    region = top_metal2(layout)
+    bounds = layout.top_cell().bbox()
+    half = round(SELF_TEST_PIN_UM / 2 / dbu)
+    limit = round(SLIT_FREE_UM / dbu)
+
+    # A pin may have merged with the strap it runs into, so its height is
+    # taken from the metal standing on its foot, not from its own shape.
+    feet = [edge for edge in region.edges().each() if edge.dy() == 0 and edge.p1.y == bounds.bottom]
+    if not feet:
+        raise CannotRun("no TopMetal2 on the south edge to widen")
+    pins = []
+    for foot in sorted(feet, key=lambda edge: min(edge.p1.x, edge.p2.x)):
+        left, right = sorted((foot.p1.x, foot.p2.x))
+        column = (region & db.Region(db.Box(left, bounds.bottom, right, bounds.top))).merged()
+        standing = column.interacting(db.Edges([foot]))
+        centre = (left + right) // 2
+        pins.append(db.Box(min(left, centre - half), bounds.bottom, max(right, centre + half), standing.bbox().top))
+
+    expected = [pin for pin in pins if pin.width() > limit and pin.height() > limit]
+    if not expected:
+        raise CannotRun(f"no TopMetal2 on the south edge over {SLIT_FREE_UM:g} um tall, so widening "
+                        f"to {SELF_TEST_PIN_UM:g} um cannot make a pin too wide")
+    widened = region.dup()
+    widened.insert(pins)
+    widened.merge()
+    return widened, len(pins), expected
+
+
 def self_test(layout, name):
     dbu = layout.dbu
     region, chosen = moved_strap(layout)
@@ -266,6 +337,22 @@ def self_test(layout, name):
         if not caught:
             failures.append(f"no {SELF_TEST_SPACE_UM:g} um violation reported at the moved line")
 
+        region, count, expected = widened_pins(layout)
+        wide_file = Path(folder) / "wide_pins.gds"
+        copy_with(layout, region, wide_file)
+        print(f"check of {wide_file} ({count} south-edge pins widened to {SELF_TEST_PIN_UM:g} um, "
+              f"{len(expected)} of them now over {SLIT_FREE_UM:g} um both ways):")
+        code, output = rerun(wide_file)
+        reported = [db.Box(*(round(float(value) / dbu) for value in match.groups()))
+                    for match in re.finditer(r"over [\d.]+ um: [\d.]+ x [\d.]+ um at \(([-\d.]+), ([-\d.]+)\) - "
+                                             r"\(([-\d.]+), ([-\d.]+)\)", output)]
+        missed = [pin for pin in expected if not any(part.contains(pin.center()) for part in reported)]
+        if code != VIOLATIONS:
+            failures.append(f"the copy with widened pins exited {code}, not {VIOLATIONS}")
+        for pin in missed:
+            failures.append(f"no Slt.c.TM2 part reported at the widened pin ({pin.left * dbu:.3f}, "
+                            f"{pin.bottom * dbu:.3f}) - ({pin.right * dbu:.3f}, {pin.top * dbu:.3f})")
+
         empty_file = Path(folder) / "no_top_metal2.gds"
         copy_with(layout, db.Region(), empty_file)
         print(f"check of {empty_file} (TopMetal2 removed):")
@@ -280,14 +367,15 @@ def self_test(layout, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="TopMetal2 wide-line spacing (TM2.bR) on a GDS, OASIS, DEF or odb layout")
+    parser = argparse.ArgumentParser(description="TopMetal2 wide-line spacing (TM2.bR) and slit-free width (Slt.c.TM2) "
+                                                 "on a GDS, OASIS, DEF or odb layout")
     parser.add_argument("layout", type=Path, help="layout to check (.gds, .gds.gz, .oas, .def or .odb)")
     parser.add_argument("--lef", type=Path, action="append", default=[],
                         help="cell LEF for a DEF or odb input, after the kit's technology LEF (repeatable)")
     parser.add_argument("--report", type=Path, help="also write the result to this file")
     parser.add_argument("--self-test", action="store_true",
-                        help="check copies of the layout with one wide pair moved to 4 um and with no TopMetal2; "
-                             "passes only if both fail")
+                        help="check copies of the layout with one wide pair moved to 4 um, with the south-edge "
+                             "pins widened to 40 um and with no TopMetal2; passes only if all three fail")
     arguments = parser.parse_args()
 
     try:
@@ -297,7 +385,7 @@ def main():
             return self_test(layout, arguments.layout)
         result, lines = check(layout, arguments.layout)
     except CannotRun as error:
-        lines = [f"TM2.bR: cannot run: {error}", "TM2.bR: FAIL"]
+        lines = [f"TopMetal2: cannot run: {error}", "TopMetal2: FAIL"]
         print("\n".join(lines))
         result = CANNOT_RUN
     if arguments.report:
