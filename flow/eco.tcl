@@ -223,7 +223,9 @@ eco_round first {
 
 # second round on the wires of the first: the first round's new nets were
 # timed on estimates, so setup and hold are repaired once more on
-# extracted parasitics
+# extracted parasitics. Slew, capacitance and fanout are repaired last, after
+# the last timing change, since run B3 ended with two flip-flop outputs over
+# their capacitance limit after a round that repaired timing only.
 orfs_write_db $::env(OBJECTS_DIR)/eco_first.odb
 eco_extract $::env(OBJECTS_DIR)/eco_first.odb first
 eco_report "after the first round"
@@ -232,6 +234,11 @@ eco_round second {
   repair_timing -setup -verbose
   unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set_dont_use $::weak_cells
+  set diodes [eco_diodes_off]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  eco_diodes_on $diodes
+  unset_dont_use $::weak_cells
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
