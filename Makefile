@@ -16,6 +16,8 @@ include scripts/scan_shift/scan_shift.mk
 include scripts/xcheck/xcheck.mk
 include flow/back_targets.mk
 include scripts/layout_report/layout.mk
+include scripts/rc_fit/rc_fit.mk
+include scripts/area_report/area.mk
 
 # test inputs and expectations from the reference model
 cases:
