@@ -1038,6 +1038,69 @@
     if (entry[123:108] != 16'(epoch)) fail($sformatf("history entry %0d holds epoch %0d", epoch, entry[123:108]));
   endtask
 
+  // floor code of a power
+  function automatic logic [31:0] floor_code(logic [31:0] power);
+    int top;
+    if (power < 2048) return power;
+    top = 31;
+    while (!power[top]) top--;
+    return 32'((top - 10) * 2048 + ((power >> (top - 11)) & 2047));
+  endfunction
+
+  // Random words overflow the unscaled stages, so every delay line holds
+  // large values when the core is reset part way into a frame. Every stage
+  // then runs unscaled on a DC word with its own I and Q in each band. A
+  // stage that takes a held value as a sample of the first frame changes
+  // the first spectrum, and one that judges a held value raises bit 3.
+  task automatic first_frame_over_full_lines();
+    int levels [BANDS][2] = '{'{3, -2}, '{-5, 1}, '{7, 7}};
+    logic [71:0] word;
+    logic [31:0] power [BANDS];
+    int bin_list [$];
+    logic [31:0] averages [$];
+    logic [31:0] floors [$];
+    int ids [$];
+    int addresses [$];
+    logic [31:0] values [$];
+    bit errors [$];
+
+    reg_write(A_FFT_SCALE, 32'h0);
+    drive_words(FFT_LEN + FFT_LEN / 2 + 37, 3, 0);
+    core_reset_cycles(4);
+    reg_write(A_FFT_SCALE, 32'h0);
+    reg_expect(A_STATUS, 32'h0, "STATUS after a reset over overflowing words");
+
+    // bin 0 of band b is (4096 I, 4096 Q) and every other bin is 0
+    for (int b = 0; b < BANDS; b++) begin
+      word[24 * b +: 12] = 12'(levels[b][0]);
+      word[24 * b + 12 +: 12] = 12'(levels[b][1]);
+      power[b] = 32'((4096 * 4096) * (levels[b][0] * levels[b][0] + levels[b][1] * levels[b][1]));
+    end
+    words_fixed = 1'b1;
+    word_fixed = word;
+    drive_words(FFT_LEN * 5 / 2, 3, 0);
+    words_fixed = 1'b0;
+    wait_cycles(100);
+
+    // frame 0 ends with word 2N - 2 and frame 1 with word 3N - 2
+    addresses = {A_STATUS, A_FRAMES0, A_FRAMES0 + 1, A_FRAMES0 + 2};
+    reg_read_list(addresses, values, errors);
+    expect_equal(values[0] & 32'h8, 32'h0, "STATUS bit 3 after the first frame of DC words");
+    for (int b = 0; b < BANDS; b++) expect_equal(values[1 + b], 32'd1, $sformatf("FRAMES%0d after %0d DC words", b, FFT_LEN * 5 / 2));
+
+    for (int b = 0; b < BANDS; b++) begin
+      spectrum_sample(bin_list);
+      read_bins(b, bin_list, averages, floors, ids);
+      foreach (bin_list[i]) begin
+        logic [31:0] expected;
+        expected = (bin_list[i] == 0) ? power[b] : 32'h0;
+        expect_equal(averages[i], expected, $sformatf("band %0d bin %0d average of the first frame", b, bin_list[i]));
+        expect_equal(floors[i], floor_code(expected), $sformatf("band %0d bin %0d floor of the first frame", b, bin_list[i]));
+      end
+    end
+    reg_write(A_FFT_SCALE, 32'hFF);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] epoch_start;
     logic [31:0] epoch_end;
@@ -1133,6 +1196,10 @@
     expect_all_answered("estimates at edges 1, 2 and 4", 10);
     check_count++;
     if (slot_count[(batches_closed - 1) % BATCH_SLOTS] != 1) fail($sformatf("the batch opened after the release has %0d estimates, first at cycle %0d (release at %0d)", slot_count[(batches_closed - 1) % BATCH_SLOTS], slot_first[(batches_closed - 1) % BATCH_SLOTS], release_cycle));
+    group_end();
+
+    group_begin("reset_core: first frame over full delay lines");
+    first_frame_over_full_lines();
     group_end();
 
     // before the record is valid a batch neither alarms nor seeds

@@ -68,6 +68,8 @@
   bit          words_from_file = 1'b0;
   bit          words_full_scale = 1'b0;
   int          words_square_period = 0;
+  bit          words_fixed = 1'b0;
+  logic [71:0] word_fixed = '0;
   logic [35:0] word_gain = 36'h600_500_400;
 
   function automatic logic [71:0] random_word();
@@ -90,6 +92,7 @@
       fe_valid = 1'b1;
       if (words_square_period > 0) fe_data = {3{12'h000, ((w % words_square_period) < words_square_period / 2) ? 12'h7FF : 12'h801}};
       else if (words_full_scale) fe_data = {6{12'h7FF}};
+      else if (words_fixed) fe_data = word_fixed;
       else fe_data = words_from_file ? word_file[(word_first_request + w) % WORD_COUNT][71:0] : random_word();
       fe_gain = word_gain;
       for (int s = 1; s < word_spacing_request && !words_stop; s++) begin
