@@ -59,23 +59,24 @@ back-clean:
 # make signoff
 FLOW_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/drogue_spm/base
 HANDOFF_DIR := build/handoff
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_OBJECTS ?= $(FLOW_OBJECTS)
+HANDOFF_IR_REPORT ?= $(IR_REPORT)
+HANDOFF_RUN ?=
 
-.PHONY: handoff routed-image
+.PHONY: handoff routed-image congestion-image
 
 routed-image:
-	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/routed.png IMAGE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init flow/image.tcl
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/routed.png IMAGE_VIEW=routed IMAGE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init -threads 4 flow/image.tcl
 
+# global route again from the saved one, in the flow's environment
+congestion-image:
+	IMAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb IMAGE_PNG=$(FLOW_WORK)/congestion.png IMAGE_REPORT=$(FLOW_WORK)/congestion.txt \
+	  IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/congestion_image.tcl) \
+	  RUN_LOG_NAME_STEM=congestion_image NUM_CORES=4 OR_ARGS=-gui
+
+# HANDOFF_RUN names the run that made the layout, for the manifest
 handoff:
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/drogue_spm.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/drogue_spm.v
-	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/drogue_spm_scan_chains.txt
-	cp constraints/drogue_spm.sdc $(HANDOFF_DIR)/drogue_spm.sdc
-	set -e; for corner in slow fast; do \
-	  cp $(FLOW_OBJECTS)/eco_after_$$corner.spef $(HANDOFF_DIR)/drogue_spm_$$corner.spef; \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/drogue_spm.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/drogue_spm_$$corner.spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	    openroad -exit -no_init -no_splash -threads 2 -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl; \
-	done
-	cp $(IR_REPORT) $(HANDOFF_DIR)/drogue_spm_ir_report.txt
+	$(PYTHON) scripts/handoff/handoff.py --results $(HANDOFF_RESULTS) --objects $(HANDOFF_OBJECTS) \
+	  --ir-report $(HANDOFF_IR_REPORT) --run "$(HANDOFF_RUN)" --out $(HANDOFF_DIR)

@@ -12,6 +12,19 @@ proc corners { x0 y0 x1 y1 } {
   return [list [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 
+proc box_corners { box } {
+  return [corners [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# outline and macros, for the drop map
+puts $out [join [list die {*}[box_corners [$block getDieArea]]] \t]
+puts $out [join [list core {*}[box_corners [$block getCoreArea]]] \t]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    puts $out [join [list macro [$inst getName] [[$inst getMaster] getName] {*}[box_corners [$inst getBBox]]] \t]
+  }
+}
+
 foreach name $::env(IR_NETS) {
   set net [$block findNet $name]
   if { $net eq "NULL" } {

@@ -3,11 +3,22 @@
 #
 #   scripts/scan_shift/run_scan_shift.py [--odb FILE] [--chains FILE] [--self-test]
 #
-# Failure is shown by --self-test: it writes a copy of the netlist into a
-# temporary folder in which chain 3 skips one flop (the SCD of its eleventh
-# flop is taken from the ninth) and the first macro's A_MEN is driven by a
-# chain flop, runs the same simulation on it and passes only if that run
-# reports chain 3 one flop short and a memory enable during shift.
+# Failure is shown by --self-test: it first gives the order check a copy of
+# the chain order with two neighbours of chain 3 swapped and one with a flop
+# of chain 5 left out, and passes neither. It then writes a copy of the
+# netlist into a temporary folder in which chain 3 skips one flop (the SCD
+# of its eleventh flop is taken from the ninth) and the first macro's A_MEN
+# is driven by a chain flop, runs the same simulation on it and passes only
+# if that run reports chain 3 one flop short and a memory enable during
+# shift.
+#
+# The chain order is the flow's (scan_chains.txt, a flop name a line) or the
+# hand-off's, which adds each flop's clock domain after its name. Either is
+# checked against the netlist: each flop's SCD must come from the flop
+# before it, through buffers and delay cells only, the first from scan_in
+# and the last must drive scan_out, so that a file in the wrong order or
+# with a flop missing fails before the simulation, which counts lengths
+# only.
 #
 # The netlist is written by OpenROAD from the placed database and simulated
 # in Verilator, with cell models that Yosys builds from the kit's Liberty.
@@ -32,6 +43,10 @@ BROKEN_CHAIN = 3
 FLOW_RESULTS = ROOT / "build" / "flow" / "results" / "ihp-sg13g2" / "drogue_spm" / "base"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+CELL_LEFS = [KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"] + sorted((KIT / "sg13g2_sram" / "lef").glob("*.lef"))
+DOMAINS = ("clk", "ring_clk")
+SWAPPED_CHAIN = 3
+SHORTENED_CHAIN = 5
 SRAM_MODELS = KIT / "sg13g2_sram" / "verilog"
 COMPILE_TIMEOUT = 3600
 RUN_TIMEOUT = 1800
@@ -58,22 +73,33 @@ def read_chains(path):
     chains = {}
     current = None
     for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
         header = re.match(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+)$", line.strip())
+        fields = line.split()
         if header:
             index, port_in, port_out, length = (int(value) for value in header.groups())
             if port_in != index or port_out != index:
                 raise Failure(f"chain {index} runs from scan_in[{port_in}] to scan_out[{port_out}]")
-            current = {"length": length, "flops": []}
+            if index in chains:
+                raise Failure(f"chain {index} is listed twice in {path}")
+            current = {"length": length, "flops": [], "domains": []}
             chains[index] = current
-        elif line.startswith("  ") and line.strip() and current is not None:
-            current["flops"].append(line.strip())
-        elif line.strip():
+        elif line.startswith("  ") and current is not None and len(fields) in (1, 2):
+            if len(fields) == 2 and fields[1] not in DOMAINS:
+                raise Failure(f"unknown clock domain in {path}: {line}")
+            current["flops"].append(fields[0])
+            current["domains"].append(fields[1] if len(fields) == 2 else None)
+        else:
             raise Failure(f"unreadable line in {path}: {line}")
     if sorted(chains) != list(range(CHAINS)):
         raise Failure(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     for index, chain in chains.items():
         if len(chain["flops"]) != chain["length"]:
             raise Failure(f"chain {index} gives length {chain['length']} but lists {len(chain['flops'])} flops")
+    given = {domain is None for chain in chains.values() for domain in chain["domains"]}
+    if len(given) > 1:
+        raise Failure(f"{path} gives a clock domain for some flops only")
     return chains
 
 
@@ -91,6 +117,110 @@ def instances(netlist_text):
     for match in pattern.finditer(netlist_text):
         found[match.group(2)] = (match.group(1), match.start())
     return found
+
+
+def cell_outputs():
+    outputs = {}
+    for lef in CELL_LEFS:
+        master = pin = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+                outputs.setdefault(master, set())
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT" and master and pin:
+                outputs[master].add(pin)
+    if not outputs:
+        raise Failure("no cell found in the kit's LEF")
+    return outputs
+
+
+# cells with their pins' nets, and the net that drives each net, by name as
+# the netlist writes it (escaped names keep their backslash)
+def connections(text):
+    cells = {}
+    statement_pattern = re.compile(r"^ (\w+) (\\\S+|[\w$]+)\s+\((.*?)\);$", re.M | re.S)
+    pin_pattern = re.compile(r"\.(\w+)\((\\\S+ |[^()]*)\)")
+    for match in statement_pattern.finditer(text):
+        pins = {pin: net.strip() for pin, net in pin_pattern.findall(match.group(3))}
+        cells[match.group(2)] = (match.group(1), pins)
+    aliases = dict(re.findall(r"^ assign (\S+) = (\S+)\s*;$", text, re.M))
+    return cells, aliases
+
+
+def drivers(cells, aliases, outputs):
+    driven = {}
+    for name, (master, pins) in cells.items():
+        for pin in outputs.get(master, ()):
+            if pins.get(pin):
+                driven[pins[pin]] = (name, pin)
+    for net, source in aliases.items():
+        driven[net] = ("assign", source)
+    return driven
+
+
+def chain_source(net, cells, driven):
+    for _ in range(64):
+        if net not in driven:
+            return ("port", net)
+        name, pin = driven[net]
+        if name == "assign":
+            net = pin
+            continue
+        master, pins = cells[name]
+        if pin == "Q" and "SCD" in pins:
+            return ("flop", name)
+        if not re.match(r"sg13g2_(buf|dlygate)", master):
+            raise Failure(f"scan path through {name} ({master})")
+        net = pins["A"]
+    raise Failure(f"scan path to {net} longer than 64 buffers")
+
+
+# each chain as the netlist wires it, from scan_out back to scan_in
+def netlist_chains(text, outputs):
+    cells, aliases = connections(text)
+    driven = drivers(cells, aliases, outputs)
+    chains = {}
+    for index in range(CHAINS):
+        flops = []
+        kind, found = chain_source(f"scan_out[{index}]", cells, driven)
+        while kind == "flop":
+            flops.insert(0, found)
+            if len(flops) > len(cells):
+                raise Failure(f"chain {index} does not end")
+            kind, found = chain_source(cells[found][1]["SCD"], cells, driven)
+        if found != f"scan_in[{index}]":
+            raise Failure(f"chain {index} starts at {found}")
+        chains[index] = flops
+    return chains
+
+
+def check_order(chains, wired):
+    for index in range(CHAINS):
+        listed = [verilog_name(flop).strip() for flop in chains[index]["flops"]]
+        if listed == wired[index]:
+            continue
+        if len(listed) != len(wired[index]):
+            raise Failure(f"chain {index} lists {len(listed)} flops, the netlist wires {len(wired[index])}")
+        position = next(k for k, (a, b) in enumerate(zip(listed, wired[index])) if a != b)
+        raise Failure(f"chain {index} lists {listed[position]} at position {position}, the netlist wires {wired[index][position]}")
+
+
+def order_self_test(chains, wired):
+    swapped = {index: dict(chain, flops=list(chain["flops"])) for index, chain in chains.items()}
+    flops = swapped[SWAPPED_CHAIN]["flops"]
+    flops[4], flops[5] = flops[5], flops[4]
+    shortened = {index: dict(chain, flops=list(chain["flops"])) for index, chain in chains.items()}
+    del shortened[SHORTENED_CHAIN]["flops"][7]
+    for label, broken in (("two flops swapped", swapped), ("a flop left out", shortened)):
+        try:
+            check_order(broken, wired)
+        except Failure as failure:
+            print(f"scan shift: order check on a copy with {label}: refused ({failure})")
+            continue
+        raise Failure(f"self-test: the order check passed a copy with {label}")
 
 
 def statement(text, start):
@@ -183,6 +313,8 @@ def check_netlist(chains, text, defined):
         raise Failure(f"storage cells outside scan: {', '.join(plain_flops[:8])}")
     if stitched != scan_flops:
         raise Failure(f"{len(scan_flops - stitched)} scan flops on no chain, {len(stitched - scan_flops)} chain entries not scan flops")
+    check_order(chains, netlist_chains(text, cell_outputs()))
+    print("scan shift: every chain is wired in the order of the file")
     return placed
 
 
@@ -268,6 +400,7 @@ def main():
     check_netlist(chains, netlist.read_text(), defined)
 
     if options.self_test:
+        order_self_test(chains, netlist_chains(netlist.read_text(), cell_outputs()))
         scratch = Path(tempfile.mkdtemp(prefix="self_test.", dir=work))
         broken = scratch / "drogue_spm_scan.v"
         broken.write_text(break_netlist(netlist.read_text(), chains))

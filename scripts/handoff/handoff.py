@@ -1,0 +1,851 @@
+#!/usr/bin/env python3
+# hand-off views of drogue_spm from a finished run, with their checks
+#
+#   scripts/handoff/handoff.py --results DIR --objects DIR --ir-report FILE --run NAME --out DIR
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = ROOT / "scripts" / "handoff"
+sys.path.insert(0, str(ROOT / "scripts" / "scan_shift"))
+import run_scan_shift as scan_shift  # noqa: E402
+
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+TECH_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
+PROJECT_SDC = ROOT / "constraints" / "drogue_spm.sdc"
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+DESIGN = "drogue_spm"
+SESSION_TIMEOUT = 1800
+
+# Slack of a port by its timing view against flat timing of the layout
+# without derates. The view holds one value for each check, taken at one
+# input slew, and sees its clock pin as a lumped load where the layout has a
+# wire, which left up to 45 ps on the layout of run B3. Its clock-to-output is the latest
+# path's, so hold at an output reads later by the spread between the
+# earliest and latest paths to that output.
+LIBERTY_TOLERANCE = 0.050
+OUTPUT_HOLD_SPREAD = 0.150
+# write_sdc keeps six digits
+SLACK_TOLERANCE = 0.0005
+SUPPLY_PINS = {"VDD": 5, "VSS": 5}
+SUPPLY_LAYER = "TopMetal2"
+CHAIN_DOMAINS = {index: "clk" for index in range(7)} | {7: "ring_clk"}
+
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_case_analysis",
+    "set_driving_cell", "set_input_transition", "set_load", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_timing_derate",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_disable_timing", "group_path",
+    "current_design", "set_units",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "list",
+               "all_inputs", "all_outputs", "all_clocks", "get_lib_cells", "get_lib_pins"}
+
+
+class Failure(Exception):
+    pass
+
+
+def log(message):
+    print(f"handoff: {message}", flush=True)
+
+
+def openroad(script, environment, log_file, timeout=SESSION_TIMEOUT):
+    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2", "-log", str(log_file), str(script)]
+    start = time.time()
+    try:
+        result = subprocess.run(command, env=dict(os.environ, **{k: str(v) for k, v in environment.items()}),
+                                stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"{script.name} timed out after {timeout} s (log {log_file})")
+    if result.returncode != 0:
+        raise Failure(f"{script.name} exited with {result.returncode} (log {log_file}): {result.stderr.strip()[-400:]}")
+    log(f"{script.name} {log_file.stem}: {time.time() - start:.0f} s")
+
+
+def require(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Failure(f"{path} is missing or empty")
+    return path
+
+
+# timing session results
+
+def read_timing(path, flat=True):
+    result = {"ports": {}, "references": {}, "slews": {}}
+    for line in require(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "port" and len(fields) == 5:
+            name, direction, setup, hold = fields[1:]
+            result["ports"][name] = (direction, None if setup == "-" else float(setup),
+                                     None if hold == "-" else float(hold))
+        elif fields[0] == "reference" and len(fields) == 4:
+            result["references"][fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == "slew" and len(fields) == 4:
+            result["slews"][fields[1]] = (float(fields[2]), float(fields[3]))
+        elif len(fields) == 2:
+            result[fields[0]] = fields[1]
+        else:
+            raise Failure(f"unreadable line in {path}: {line}")
+    for key in ("worst_setup", "worst_hold", "tns_setup", "tns_hold", "sdc_misses") if flat else ():
+        if key not in result:
+            raise Failure(f"{path} gives no {key}")
+    if not result["ports"]:
+        raise Failure(f"{path} lists no port")
+    return result
+
+
+# constraints
+
+def sdc_commands(text):
+    commands = []
+    for line in text.replace("\\\n", " ").splitlines():
+        line = " ".join(line.split())
+        if line and not line.startswith("#"):
+            commands.append(line)
+    return commands
+
+
+def lint_sdc(path):
+    problems = []
+    for command in sdc_commands(require(path).read_text()):
+        bare = re.sub(r"\{[^{}]*\}", "{}", command)
+        word = bare.split()[0]
+        if word not in SDC_COMMANDS:
+            problems.append(f"command {word}")
+        for query in re.findall(r"\[(\S+)", bare):
+            if query not in SDC_QUERIES:
+                problems.append(f"query {query}")
+        for token in ("$", "::", "/"):
+            if token in bare:
+                problems.append(f"'{token}' in: {command[:80]}")
+    if problems:
+        raise Failure(f"{path} is not standalone: " + "; ".join(problems[:6]))
+
+
+def write_standalone_sdc(written, mode, corner, target):
+    commands = sdc_commands(require(written).read_text())
+    if not any(command.startswith("create_clock") for command in commands):
+        raise Failure(f"{written} creates no clock")
+    header = [
+        f"# {DESIGN} constraints in mode {mode} at the {corner} corner, written by scripts/handoff/handoff.py",
+        f"# through OpenSTA's write_sdc after reading {PROJECT_SDC.relative_to(ROOT)} on the routed layout",
+        "# Port delays count from the clock arrival at the register clock pin given by -reference_pin,",
+        "# the one nearest the mean arrival at the clock's registers at this corner.",
+        "set_units -time ns -capacitance pF",
+    ]
+    Path(target).write_text("\n".join(header + commands) + "\n")
+    lint_sdc(target)
+
+
+# The views are written without the driving cells, whose delay the chip
+# level adds again, but each input keeps the slew that its driving cell gives
+# in the layout. The clock pins' slew sets the latency inside the block, and
+# a sharp edge in its place made the views' clock 60 ps early.
+def write_view_sdc(standalone, timing, target):
+    commands = sdc_commands(require(standalone).read_text())
+    kept = [command for command in commands if not command.startswith("set_driving_cell ")]
+    if len(kept) == len(commands):
+        raise Failure(f"{standalone} sets no driving cell to leave out")
+    slews = read_timing(timing)["slews"]
+    if not slews:
+        raise Failure(f"{timing} gives no input slews")
+    for port, (rise, fall) in sorted(slews.items()):
+        kept.append(f"set_input_transition -rise {rise:.6f} [get_ports {{{port}}}]")
+        kept.append(f"set_input_transition -fall {fall:.6f} [get_ports {{{port}}}]")
+    Path(target).write_text("\n".join(kept) + "\n")
+
+
+# The view's own session sees the block from outside, so a port delay that
+# counts from a register clock pin inside becomes a plain number: the pin's
+# arrival at this corner is added to an input delay and taken from an
+# output delay, late for -max and early for -min, as the flat session reads
+# it. Derates are already inside the view.
+def write_view_constraints(written, timing, target):
+    references = read_timing(timing)["references"]
+    kept = []
+    for command in sdc_commands(require(written).read_text()):
+        word = command.split()[0]
+        if word in ("current_design", "set_timing_derate"):
+            continue
+        match = re.match(r"(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^}]+)\}\] (.*)$", command)
+        if not match:
+            if "-reference_pin" in command:
+                raise Failure(f"unreadable reference pin in {written}: {command[:100]}")
+            kept.append(command)
+            continue
+        kind, value, options, pin, rest = match.groups()
+        flags = set(options.split())
+        if "-clock_fall" in flags or ("-max" in flags) == ("-min" in flags):
+            raise Failure(f"port delay of an unexpected form in {written}: {command[:100]}")
+        if pin not in references:
+            raise Failure(f"no arrival of {pin} in {timing}")
+        arrival = references[pin][0 if "-max" in flags else 1]
+        value = float(value) + (arrival if kind == "set_input_delay" else -arrival)
+        kept.append(f"{kind} {value:.6f} {options.strip()} {rest}")
+    Path(target).write_text("\n".join(kept) + "\n")
+
+
+# Liberty
+
+def liberty_tree(text):
+    text = re.sub(r"/\*.*?\*/", " ", text.replace("\\\n", " "), flags=re.S)
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    position = 0
+
+    def group_body():
+        nonlocal position
+        attributes, groups = [], []
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if position < len(tokens) and tokens[position] == ":":
+                attributes.append((name, tokens[position + 1].strip('"')))
+                position += 2
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+            elif position < len(tokens) and tokens[position] == "(":
+                arguments = []
+                position += 1
+                while tokens[position] != ")":
+                    if tokens[position] != ",":
+                        arguments.append(tokens[position].strip('"'))
+                    position += 1
+                position += 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    inner_attributes, inner_groups = group_body()
+                    if position >= len(tokens) or tokens[position] != "}":
+                        raise Failure(f"unclosed group {name}")
+                    position += 1
+                    groups.append((name, arguments, inner_attributes, inner_groups))
+                else:
+                    attributes.append((name, arguments))
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+            else:
+                raise Failure(f"unreadable Liberty near '{name}'")
+        return attributes, groups
+
+    attributes, groups = group_body()
+    if position != len(tokens) or len(groups) != 1 or groups[0][0] != "library":
+        raise Failure("not one library group")
+    return groups[0]
+
+
+def liberty_cell(path):
+    library = liberty_tree(require(path).read_text())
+    _, _, _, groups = library
+    types = {}
+    for name, arguments, attributes, _ in groups:
+        if name == "type":
+            values = dict(attributes)
+            types[arguments[0]] = (int(values["bit_from"]), int(values["bit_to"]))
+    cells = [group for group in groups if group[0] == "cell"]
+    if len(cells) != 1 or cells[0][1] != [DESIGN]:
+        raise Failure(f"{path} holds no single cell {DESIGN}")
+    ports, arcs = {}, {}
+
+    def pin(name, attributes, inner, direction=None):
+        values = dict(attributes)
+        ports[name] = values.get("direction", direction)
+        for kind, _, timing_attributes, tables in inner:
+            if kind != "timing":
+                continue
+            timing = dict(timing_attributes)
+            arcs.setdefault(name, []).append((timing.get("related_pin"), timing.get("timing_type"), tables))
+
+    buses = {}
+    for kind, arguments, attributes, inner in cells[0][3]:
+        if kind == "pin":
+            pin(arguments[0], attributes, inner)
+        elif kind == "bus":
+            values = dict(attributes)
+            if values.get("bus_type") not in types:
+                raise Failure(f"bus {arguments[0]} has no type in {path}")
+            buses[arguments[0]] = (values.get("direction"), types[values["bus_type"]])
+            for inner_kind, inner_arguments, inner_attributes, pin_inner in inner:
+                if inner_kind == "pin":
+                    pin(inner_arguments[0], inner_attributes, pin_inner, values.get("direction"))
+    return ports, buses, arcs
+
+
+def table_value(tables, names, load):
+    found = []
+    for name, _, attributes, _ in tables:
+        if name not in names:
+            continue
+        values = dict(attributes)
+        numbers = [float(x) for x in ",".join(values["values"]).split(",")]
+        if "index_1" not in values:
+            found.append(numbers[0])
+            continue
+        index = [float(x) for x in ",".join(values["index_1"]).split(",")]
+        for k in range(len(index) - 1):
+            if index[k] <= load <= index[k + 1] or k == len(index) - 2:
+                share = (load - index[k]) / (index[k + 1] - index[k])
+                found.append(numbers[k] + share * (numbers[k + 1] - numbers[k]))
+                break
+    return found
+
+
+# write_timing_model leaves the cell's area without its semicolon and gives
+# the supply pins as plain inputs. Both are mended, so that stricter readers
+# take the view and the chip level sees VDD and VSS as its supply.
+def finish_liberty(path):
+    text = require(path).read_text()
+    text = re.sub(r"^(\s*area : [0-9.]+)\s*$", r"\1;", text, flags=re.M)
+    voltage = re.search(r"^(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;\n", text, re.M)
+    if not voltage:
+        raise Failure(f"no nominal voltage in {path}")
+    indent = voltage.group(1)
+    text = (text[:voltage.end()] + f"{indent}voltage_map (VDD, {voltage.group(2)});\n"
+            f"{indent}voltage_map (VSS, 0.0);\n" + text[voltage.end():])
+    for net, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
+        pattern = rf'pin\("{net}"\) \{{\n(\s*)direction : input;\n\s*capacitance : [0-9.]+;\n'
+        text, count = re.subn(pattern, lambda m: f'pg_pin("{net}") {{\n{m.group(1)}pg_type : {kind};\n'
+                              f'{m.group(1)}voltage_name : "{net}";\n', text)
+        if count != 1:
+            raise Failure(f"no plain pin {net} in {path} to make a supply pin")
+    Path(path).write_text(text)
+
+
+def write_wrapper(view, target):
+    ports, buses, _ = liberty_cell(view)
+    singles = sorted(name for name in ports if "[" not in name)
+    names = singles + sorted(buses)
+    lines = [f"module {DESIGN}_view ({', '.join(names)});"]
+    for name in singles:
+        if ports[name] not in ("input", "output"):
+            raise Failure(f"pin {name} of {view} has direction {ports[name]}")
+        lines.append(f"  {ports[name]} {name};")
+    for name, (direction, (high, low)) in sorted(buses.items()):
+        lines.append(f"  {direction} [{high}:{low}] {name};")
+    connections = ", ".join(f".{name}({name})" for name in names)
+    lines.append(f"  {DESIGN} block ({connections});")
+    lines.append("endmodule")
+    Path(target).write_text("\n".join(lines) + "\n")
+
+
+def port_group(name):
+    return name.split("[")[0]
+
+
+def compare_liberty(corner, derated_path, plain_path, view_path, written_sdc, view_lib, table_path,
+                    tolerance=LIBERTY_TOLERANCE):
+    derated = read_timing(derated_path)["ports"]
+    plain = read_timing(plain_path)["ports"]
+    view = read_timing(view_path, flat=False)["ports"]
+    commands = sdc_commands(require(written_sdc).read_text())
+    clocked, held = set(), set()
+    for command in commands:
+        if command.startswith(("set_input_delay", "set_output_delay")):
+            clocked.update(re.findall(r"get_ports \{([^}]+)\}", command))
+        elif command.startswith("set_case_analysis"):
+            held.update(re.findall(r"get_ports \{([^}]+)\}", command))
+    loads = {float(match.group(1)) for command in commands
+             for match in [re.match(r"set_load -pin_load (\S+)", command)] if match}
+    if len(loads) != 1:
+        raise Failure(f"{written_sdc} sets output loads {sorted(loads)}, not one")
+    load = loads.pop()
+    _, _, arcs = liberty_cell(view_lib)
+
+    rows, failures, notes = [], [], []
+    for name in sorted(set(plain) | set(view) | set(derated)):
+        if not (name in plain and name in view and name in derated):
+            failures.append(f"{name}: not in every session")
+            continue
+        direction = plain[name][0]
+        if name in held:
+            continue
+        setup_arcs, hold_arcs = [], []
+        for related, kind, tables in arcs.get(name, []):
+            if kind == "setup_rising":
+                setup_arcs += table_value(tables, ("rise_constraint", "fall_constraint"), load)
+            elif kind == "hold_rising":
+                hold_arcs += table_value(tables, ("rise_constraint", "fall_constraint"), load)
+            elif kind == "rising_edge":
+                setup_arcs += table_value(tables, ("cell_rise", "cell_fall"), load)
+        rows.append((name, direction, derated[name][1:], plain[name][1:], view[name][1:], setup_arcs, hold_arcs))
+        for check, label in ((0, "setup"), (1, "hold")):
+            flat_slack, view_slack = plain[name][1 + check], view[name][1 + check]
+            if flat_slack is None and view_slack is None:
+                continue
+            if flat_slack is None or view_slack is None:
+                message = f"{name} {label}: {'no arc in the view' if view_slack is None else 'timed by the view only'}"
+            else:
+                high = OUTPUT_HOLD_SPREAD if (direction, label) == ("output", "hold") else tolerance
+                if -tolerance <= view_slack - flat_slack <= high:
+                    continue
+                message = f"{name} {label}: view {view_slack:+.3f} ns, layout without derates {flat_slack:+.3f} ns"
+            (failures if name in clocked else notes).append(message)
+
+    def worst(values):
+        values = [value for value in values if value is not None]
+        return f"{min(values):+.3f}" if values else "-"
+
+    def largest(pairs):
+        differences = [view - flat for flat, view in pairs if flat is not None and view is not None]
+        return f"{max(differences, key=abs):+.3f}" if differences else "-"
+
+    groups = {}
+    for row in rows:
+        groups.setdefault(port_group(row[0]), []).append(row)
+    lines = [f"corner {corner}: worst slack of each port group (ns) in flat timing of the layout with the",
+             "project SDC (layout) and by the view; diff is view minus layout, diff0 the same against",
+             "the layout timed without derates (layout0), as the view is written",
+             "",
+             f"{'':<24}  {'setup':<31}  {'hold':<31}",
+             f"{'ports':<15} {'n':>3} {'dir':<4}  {'layout':>7} {'view':>7} {'diff':>7} {'diff0':>7}"
+             f"  {'layout':>7} {'view':>7} {'diff':>7} {'diff0':>7}"]
+    for group, members in sorted(groups.items()):
+        cells = []
+        for check in (0, 1):
+            cells += [worst(r[2][check] for r in members), worst(r[4][check] for r in members),
+                      largest((r[2][check], r[4][check]) for r in members),
+                      largest((r[3][check], r[4][check]) for r in members)]
+        lines.append(f"{group:<15} {len(members):>3} {members[0][1][:3]:<4}  "
+                     + " ".join(f"{cell:>7}" for cell in cells[:4]) + "  " + " ".join(f"{cell:>7}" for cell in cells[4:]))
+    lines += ["", f"view against the layout without derates, beyond {tolerance * 1000:.0f} ps (output hold "
+              f"{OUTPUT_HOLD_SPREAD * 1000:.0f} ps later) or on one side only:"]
+    lines += [f"  {item}" for item in failures] or ["  none"]
+    lines += ["", "the same on ports that only exceptions bound:"]
+    lines += [f"  {item}" for item in notes] or ["  none"]
+    lines += ["", f"held by case analysis, not compared: {', '.join(sorted(held)) or 'none'}"]
+    lines += ["", "each port:",
+              f"{'port':<18} {'setup':>7} {'layout0':>7} {'view':>7}  {'hold':>7} {'layout0':>7} {'view':>7}  "
+              "setup or clock-to-output arcs / hold arcs (ns)"]
+
+    def show(value):
+        return "-" if value is None else f"{value:+.3f}"
+
+    for name, _, derated_slacks, plain_slacks, view_slacks, setup_arcs, hold_arcs in rows:
+        arcs_text = " ".join(f"{a:.3f}" for a in setup_arcs) + " / " + " ".join(f"{a:.3f}" for a in hold_arcs)
+        lines.append(f"{name:<18} " + " ".join(f"{show(v[0]):>7}" for v in (derated_slacks, plain_slacks, view_slacks))
+                     + "  " + " ".join(f"{show(v[1]):>7}" for v in (derated_slacks, plain_slacks, view_slacks))
+                     + f"  {arcs_text}")
+    Path(table_path).write_text("\n".join(lines) + "\n")
+    return failures, lines
+
+
+# abstract
+
+def read_pins(path):
+    facts = {"pins": {}, "shapes": set(), "obstructions": set(), "uses": set()}
+    for line in require(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "pin":
+            facts["pins"][fields[1]] = (fields[2], fields[3])
+        elif fields[0] == "shape":
+            facts["shapes"].add((fields[1], fields[2], *map(int, fields[3:7])))
+        elif fields[0] in ("obstruction", "uses"):
+            facts[fields[0] + "s" if fields[0] == "obstruction" else "uses"].add(fields[1])
+        elif fields[0] in ("units", "class", "size", "origin"):
+            facts[fields[0]] = tuple(fields[1:])
+        else:
+            raise Failure(f"unreadable line in {path}: {line}")
+    return facts
+
+
+def compare_abstract(layout_path, lef_path):
+    layout = read_pins(layout_path)
+    lef = read_pins(lef_path)
+    problems = []
+    for key in ("units", "size"):
+        if layout.get(key) != lef.get(key):
+            problems.append(f"{key}: layout {layout.get(key)}, abstract {lef.get(key)}")
+    if lef.get("class") != ("BLOCK",):
+        problems.append(f"class {lef.get('class')}, not BLOCK")
+    if lef.get("origin") != ("0", "0"):
+        problems.append(f"origin {lef.get('origin')}")
+    if len(layout["pins"]) != len(lef["pins"]):
+        problems.append(f"{len(lef['pins'])} pins in the abstract, {len(layout['pins'])} in the layout")
+    for name in sorted(set(layout["pins"]) ^ set(lef["pins"])):
+        problems.append(f"pin {name} only in the {'layout' if name in layout['pins'] else 'abstract'}")
+    for name in sorted(set(layout["pins"]) & set(lef["pins"])):
+        if layout["pins"][name] != lef["pins"][name]:
+            problems.append(f"pin {name}: layout {layout['pins'][name]}, abstract {lef['pins'][name]}")
+    for shape in sorted(layout["shapes"] - lef["shapes"])[:10]:
+        problems.append(f"layout shape {shape} not in the abstract")
+    for shape in sorted(lef["shapes"] - layout["shapes"])[:10]:
+        problems.append(f"abstract shape {shape} not in the layout")
+    for net, count in SUPPLY_PINS.items():
+        shapes = [shape for shape in lef["shapes"] if shape[0] == net]
+        if len(shapes) != count or any(shape[1] != SUPPLY_LAYER for shape in shapes):
+            problems.append(f"{net}: {len(shapes)} shapes on {sorted({s[1] for s in shapes})}, not {count} on {SUPPLY_LAYER}")
+    for layer in sorted(layout["uses"] - lef["obstructions"]):
+        problems.append(f"no obstruction on {layer}, which the layout uses")
+    if not layout["uses"]:
+        problems.append("the layout uses no routing layer")
+    signal = sum(1 for direction, use in lef["pins"].values() if use == "SIGNAL")
+    return problems, (f"{len(lef['pins'])} pins ({signal} signal), {len(lef['shapes'])} shapes, "
+                      f"size {lef.get('size')}, obstructions on {', '.join(sorted(lef['obstructions']))}")
+
+
+# scan chains
+
+def clock_domain(flop, cells, driven):
+    net = cells[flop][1].get("CLK")
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None
+        if net not in driven:
+            return None if inverted else net
+        name, pin = driven[net]
+        if name == "assign":
+            net = pin
+            continue
+        master, pins = cells[name]
+        if re.match(r"sg13g2_s?lgcp_", master):
+            net = pins.get("CLK")
+        elif re.match(r"sg13g2_(buf|inv)_", master):
+            inverted ^= master.startswith("sg13g2_inv_")
+            net = pins.get("A")
+        else:
+            return None
+    return None
+
+
+def check_chains(chain_file, netlist, flow_chains):
+    chains = scan_shift.read_chains(chain_file)
+    text = require(netlist).read_text()
+    outputs = scan_shift.cell_outputs()
+    wired = scan_shift.netlist_chains(text, outputs)
+    scan_shift.check_order(chains, wired)
+    cells, aliases = scan_shift.connections(text)
+    driven = scan_shift.drivers(cells, aliases, outputs)
+    for index, chain in chains.items():
+        for flop, domain in zip(chain["flops"], chain["domains"]):
+            if domain is None:
+                raise Failure(f"chain {index}: {flop} has no clock domain in {chain_file}")
+            traced = clock_domain(scan_shift.verilog_name(flop).strip(), cells, driven)
+            if traced != domain:
+                raise Failure(f"chain {index}: {flop} is listed in {domain}, the netlist clocks it from {traced}")
+            if domain != CHAIN_DOMAINS[index]:
+                raise Failure(f"chain {index}: {flop} is in {domain}, the chain belongs to {CHAIN_DOMAINS[index]}")
+    placed = scan_shift.read_chains(flow_chains)
+    for index in range(scan_shift.CHAINS):
+        if placed[index]["flops"] != chains[index]["flops"]:
+            raise Failure(f"chain {index} differs from the order stitched at placement ({flow_chains})")
+    total = sum(chain["length"] for chain in chains.values())
+    return ", ".join(f"{index}:{chains[index]['length']}" for index in range(scan_shift.CHAINS)) + f", {total} flops"
+
+
+# manifest
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git_commit():
+    try:
+        commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise Failure(f"no git commit: {error}")
+    return commit, "modified" if changes else "clean"
+
+
+def write_manifest(folder, views, run, layout, target):
+    if not run:
+        raise Failure("no run named (HANDOFF_RUN)")
+    commit, tree = git_commit()
+    lines = [f"# {DESIGN} hand-off views, written by scripts/handoff/handoff.py",
+             f"run\t{run}", f"commit\t{commit}", f"work_tree\t{tree}",
+             f"layout\t{layout}\t{sha256(require(layout))}", "", "view\tfile\tbytes\tsha256"]
+    for view, name in views:
+        path = Path(folder) / name
+        if not path.is_file() or path.stat().st_size == 0:
+            raise Failure(f"view {view} ({path}) is missing or empty")
+        lines.append(f"{view}\t{name}\t{path.stat().st_size}\t{sha256(path)}")
+    Path(target).write_text("\n".join(lines) + "\n")
+
+
+def view_list():
+    views = [("layout", f"{DESIGN}.gds"), ("abstract", f"{DESIGN}.lef"),
+             ("netlist", f"{DESIGN}.v"), ("scan chains", f"{DESIGN}_scan_chains.txt")]
+    views += [(f"liberty {corner}", f"{DESIGN}_{corner}.lib") for corner in CORNERS]
+    views += [(f"parasitics {corner}", f"{DESIGN}_{corner}.spef") for corner in CORNERS]
+    views += [(f"constraints {mode} {corner}", f"{DESIGN}_{mode}_{corner}.sdc") for mode in MODES for corner in CORNERS]
+    views += [("IR and current density", f"{DESIGN}_ir_report.txt")]
+    return views
+
+
+# bad copies for the self-tests
+
+def moved_pin_lef(source, target):
+    text = require(source).read_text()
+    match = re.search(r"(PIN (\S+)\n(?:(?!\s*END).*\n)*?\s+LAYER Metal4 ;\n\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", text)
+    if not match:
+        raise Failure(f"no Metal4 pin to move in {source}")
+    x0, y0, x1, y1 = (float(value) for value in match.group(3, 4, 5, 6))
+    moved = f"{x0 + 0.48:g} {y0:g} {x1 + 0.48:g} {y1:g} ;"
+    Path(target).write_text(text[:match.start(3)] + moved + text[match.end(6) + 2:])
+    return match.group(2)
+
+
+def unobstructed_lef(source, target, layer="Metal5"):
+    text = require(source).read_text()
+    changed, count = re.subn(rf"(\n\s+OBS\n(?:.*\n)*?)\s+LAYER {layer} ;\n\s+RECT [^\n]*\n", r"\1\n", text, count=1)
+    if count != 1:
+        raise Failure(f"no {layer} obstruction in {source}")
+    Path(target).write_text(changed)
+
+
+def shifted_liberty(source, target, pin, shift=0.2):
+    text = require(source).read_text()
+    start = text.find(f'pin("{pin}")')
+    setup = text.find("timing_type : setup_rising;", start)
+    match = re.compile(r'values\("([-0-9.]+)"\)').search(text, setup)
+    if start < 0 or setup < 0 or not match:
+        raise Failure(f"no setup arc of {pin} in {source}")
+    value = float(match.group(1)) + shift
+    Path(target).write_text(text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):])
+
+
+def short_chain_file(source, target, chain=2, position=9):
+    lines = require(source).read_text().splitlines()
+    header = next(k for k, line in enumerate(lines) if line.startswith(f"chain {chain} "))
+    removed = lines.pop(header + 1 + position)
+    lines[header] = re.sub(r"length (\d+)", lambda m: f"length {int(m.group(1)) - 1}", lines[header])
+    Path(target).write_text("\n".join(lines) + "\n")
+    return removed.split()[0]
+
+
+def retimed_sdc(source, target):
+    text = require(source).read_text()
+    changed, count = re.subn(r"(create_clock -name clk -period )(\S+)", lambda m: f"{m.group(1)}{float(m.group(2)) - 0.5:.6f}", text)
+    if count != 1:
+        raise Failure(f"no clk in {source}")
+    Path(target).write_text(changed)
+
+
+def expect_failure(label, action):
+    try:
+        action()
+    except Failure as failure:
+        log(f"self-test {label}: refused as it must be ({str(failure)[:160]})")
+        return f"{label}: refused"
+    raise Failure(f"self-test {label}: the check passed a broken input")
+
+
+# the whole hand-off
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", required=True, help="the run's results folder (6_final.*, scan_chains.txt)")
+    parser.add_argument("--objects", required=True, help="the run's objects folder (eco_after_CORNER.spef)")
+    parser.add_argument("--ir-report", required=True)
+    parser.add_argument("--run", required=True, help="name of the run that made the layout")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    results, objects, out = Path(options.results), Path(options.objects), Path(options.out)
+    checks = out / "checks"
+    odb = require(results / "6_final.odb")
+    if not options.run.strip():
+        raise Failure("no run named (HANDOFF_RUN)")
+    if shutil.which("openroad") is None:
+        raise Failure("openroad not found")
+    require(TECH_LEF)
+
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in out.glob(f"{DESIGN}*"):
+        stale.unlink()
+    if checks.exists():
+        shutil.rmtree(checks)
+    checks.mkdir()
+
+    # copies
+    shutil.copyfile(require(results / "6_final.gds"), out / f"{DESIGN}.gds")
+    shutil.copyfile(require(results / "6_final.v"), out / f"{DESIGN}.v")
+    shutil.copyfile(require(options.ir_report), out / f"{DESIGN}_ir_report.txt")
+    for corner in CORNERS:
+        shutil.copyfile(require(objects / f"eco_after_{corner}.spef"), out / f"{DESIGN}_{corner}.spef")
+
+    # timing with the project's constraints, each mode and corner
+    def timing(mode, corner, sdc, label, derates="sdc"):
+        openroad(HERE / "timing.tcl", {
+            "HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_ODB": odb, "HANDOFF_DERATES": derates,
+            "HANDOFF_SPEF": out / f"{DESIGN}_{corner}.spef", "HANDOFF_SDC": sdc,
+            "HANDOFF_TIMING": checks / f"{label}_{mode}_{corner}.tsv",
+            "HANDOFF_SDC_OUT": checks / f"{label}_{mode}_{corner}.sdc"}, checks / f"{label}_{mode}_{corner}.log")
+        return read_timing(checks / f"{label}_{mode}_{corner}.tsv")
+
+    project = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            project[mode, corner] = timing(mode, corner, PROJECT_SDC, "project")
+            if int(project[mode, corner]["sdc_misses"]):
+                raise Failure(f"the project SDC names objects that do not exist in mode {mode}")
+    for corner in CORNERS:
+        timing("func", corner, PROJECT_SDC, "plain", derates="none")
+
+    # standalone constraints; the reference pins are chosen at each corner
+    for mode in MODES:
+        for corner in CORNERS:
+            write_standalone_sdc(checks / f"project_{mode}_{corner}.sdc", mode, corner, out / f"{DESIGN}_{mode}_{corner}.sdc")
+    for corner in CORNERS:
+        write_view_sdc(out / f"{DESIGN}_func_{corner}.sdc", checks / f"project_func_{corner}.tsv",
+                       checks / f"view_func_{corner}.sdc")
+
+    # timing views and abstract
+    for corner in CORNERS:
+        openroad(ROOT / "flow" / "handoff.tcl", {
+            "HANDOFF_CORNER": corner, "HANDOFF_ODB": odb, "HANDOFF_SPEF": out / f"{DESIGN}_{corner}.spef",
+            "HANDOFF_VIEW_SDC": checks / f"view_func_{corner}.sdc", "HANDOFF_DIR": out}, checks / f"views_{corner}.log")
+        finish_liberty(out / f"{DESIGN}_{corner}.lib")
+
+    # chain order
+    openroad(HERE / "chains.tcl", {"HANDOFF_ODB": odb, "HANDOFF_CHAINS": out / f"{DESIGN}_scan_chains.txt"},
+             checks / "chains.log")
+
+    summary = []
+
+    # check: abstract against the layout
+    openroad(HERE / "layout_pins.tcl", {"HANDOFF_ODB": odb, "HANDOFF_PINS": checks / "pins_layout.tsv"},
+             checks / "pins_layout.log")
+
+    def abstract_check(lef, label):
+        openroad(HERE / "lef_pins.tcl", {"HANDOFF_LEF": lef, "HANDOFF_TECH_LEF": TECH_LEF,
+                                         "HANDOFF_PINS": checks / f"pins_{label}.tsv"}, checks / f"pins_{label}.log")
+        problems, facts = compare_abstract(checks / "pins_layout.tsv", checks / f"pins_{label}.tsv")
+        if problems:
+            raise Failure(f"abstract {lef.name}: " + "; ".join(problems[:8]))
+        return facts
+
+    facts = abstract_check(out / f"{DESIGN}.lef", "lef")
+    summary.append(f"abstract: PASS, {facts}, equal to the layout")
+    moved = moved_pin_lef(out / f"{DESIGN}.lef", checks / "bad_moved.lef")
+    summary.append(expect_failure(f"abstract with {moved} moved by 0.48 um",
+                                  lambda: abstract_check(checks / "bad_moved.lef", "bad_moved")))
+    unobstructed_lef(out / f"{DESIGN}.lef", checks / "bad_obstruction.lef")
+    summary.append(expect_failure("abstract without its Metal5 obstruction",
+                                  lambda: abstract_check(checks / "bad_obstruction.lef", "bad_obstruction")))
+
+    # check: each timing view against flat timing of the layout
+    tables = []
+
+    def liberty_check(corner, view, label):
+        write_wrapper(view, checks / f"{label}_wrapper.v")
+        write_view_constraints(checks / f"plain_func_{corner}.sdc", checks / f"plain_func_{corner}.tsv",
+                               checks / f"{label}_{corner}.sdc")
+        openroad(HERE / "view_timing.tcl", {
+            "HANDOFF_CORNER": corner, "HANDOFF_TECH_LEF": TECH_LEF, "HANDOFF_LEF": out / f"{DESIGN}.lef", "HANDOFF_VIEW": view, "HANDOFF_WRAPPER": checks / f"{label}_wrapper.v",
+            "HANDOFF_SDC": checks / f"{label}_{corner}.sdc", "HANDOFF_TIMING": checks / f"{label}_{corner}.tsv"},
+            checks / f"{label}_{corner}.log")
+        failures, lines = compare_liberty(corner, checks / f"project_func_{corner}.tsv", checks / f"plain_func_{corner}.tsv",
+                                          checks / f"{label}_{corner}.tsv", checks / f"plain_func_{corner}.sdc", view,
+                                          checks / f"{label}_{corner}.txt")
+        if failures:
+            raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} "
+                          f"(table {checks / f'{label}_{corner}.txt'})")
+        return lines
+
+    for corner in CORNERS:
+        lines = liberty_check(corner, out / f"{DESIGN}_{corner}.lib", "liberty")
+        tables += lines[:lines.index("each port:")]
+        summary.append(f"timing view {corner}: PASS, every clocked port within {LIBERTY_TOLERANCE * 1000:.0f} ps "
+                       f"of flat timing without derates, output hold up to {OUTPUT_HOLD_SPREAD * 1000:.0f} ps later "
+                       f"(table checks/liberty_{corner}.txt)")
+    (checks / "liberty_differences.txt").write_text("\n".join(tables) + "\n")
+    shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_slow.lib", "fe_data[0]")
+    summary.append(expect_failure("timing view with the setup arc of fe_data[0] 0.2 ns longer",
+                                  lambda: liberty_check("slow", checks / "bad_slow.lib", "bad_liberty")))
+
+    # check: chain order against the netlist
+    chain_file = out / f"{DESIGN}_scan_chains.txt"
+    try:
+        lengths = check_chains(chain_file, out / f"{DESIGN}.v", results / "scan_chains.txt")
+    except scan_shift.Failure as failure:
+        raise Failure(f"scan chains: {failure}")
+    summary.append(f"scan chains: PASS, order and clock domains as the netlist wires them ({lengths})")
+
+    def scan_failure(action):
+        def run():
+            try:
+                action()
+            except scan_shift.Failure as failure:
+                raise Failure(str(failure))
+        return run
+
+    removed = short_chain_file(chain_file, checks / "bad_chains.txt")
+    summary.append(expect_failure(f"chain order without {removed}", scan_failure(
+        lambda: check_chains(checks / "bad_chains.txt", out / f"{DESIGN}.v", results / "scan_chains.txt"))))
+    (checks / "bad_domain.txt").write_text(re.sub(r"^(  \S+) clk$", r"\1 ring_clk", chain_file.read_text(), count=1, flags=re.M))
+    summary.append(expect_failure("chain order with a clk flop listed in ring_clk", scan_failure(
+        lambda: check_chains(checks / "bad_domain.txt", out / f"{DESIGN}.v", results / "scan_chains.txt"))))
+
+    # check: standalone constraints read back
+    def standalone_check(mode, corner, sdc, label):
+        lint_sdc(sdc)
+        read_back = timing(mode, corner, sdc, label)
+        if int(read_back["sdc_misses"]):
+            raise Failure(f"{sdc.name} names objects that do not exist")
+        reference = project[mode, corner]
+        differences = [f"{key} {float(read_back[key]):+.4f} against {float(reference[key]):+.4f}"
+                       for key in ("worst_setup", "worst_hold", "tns_setup", "tns_hold")
+                       if abs(float(read_back[key]) - float(reference[key])) > SLACK_TOLERANCE]
+        if differences:
+            raise Failure(f"{sdc.name} at {corner}: " + ", ".join(differences))
+        ports = [abs(a[1] - b[1]) for name, a in read_back["ports"].items() for b in [reference["ports"][name]]
+                 if a[1] is not None and b[1] is not None] + \
+                [abs(a[2] - b[2]) for name, a in read_back["ports"].items() for b in [reference["ports"][name]]
+                 if a[2] is not None and b[2] is not None]
+        return (f"setup {float(reference['worst_setup']):+.3f}, hold {float(reference['worst_hold']):+.3f} ns, "
+                f"ports within {max(ports) * 1000:.1f} ps")
+
+    for mode in MODES:
+        for corner in CORNERS:
+            result = standalone_check(mode, corner, out / f"{DESIGN}_{mode}_{corner}.sdc", "standalone")
+            summary.append(f"constraints {mode} at {corner}: PASS, worst slacks equal to the project SDC's ({result})")
+    sourcing = checks / "bad_sourcing.sdc"
+    sourcing.write_text(require(out / f"{DESIGN}_func_slow.sdc").read_text() + "source /opt/signoff/sdc.tcl\n")
+    summary.append(expect_failure("constraints that source a helper", lambda: lint_sdc(sourcing)))
+    retimed_sdc(out / f"{DESIGN}_func_slow.sdc", checks / "bad_period.sdc")
+    summary.append(expect_failure("constraints with clk 0.5 ns faster",
+                                  lambda: standalone_check("func", "slow", checks / "bad_period.sdc", "bad_period")))
+
+    # manifest
+    manifest = out / f"{DESIGN}_manifest.txt"
+    partial = checks / "partial"
+    partial.mkdir()
+    for _, name in view_list()[1:]:
+        os.symlink((out / name).resolve(), partial / name)
+    summary.append(expect_failure("manifest of a folder without the GDS",
+                                  lambda: write_manifest(partial, view_list(), options.run, odb, checks / "bad_manifest.txt")))
+    write_manifest(out, view_list(), options.run, odb, manifest)
+    summary.append(f"manifest: {manifest}, {len(view_list())} views, run {options.run}")
+
+    (checks / "summary.txt").write_text("\n".join(summary) + "\n")
+    for line in summary:
+        log(line)
+    print("\n".join(tables))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (Failure, scan_shift.Failure) as failure:
+        print(f"handoff: FAIL, {failure}")
+        print("HANDOFF FAIL")
+        sys.exit(1)
+    print("HANDOFF PASS")

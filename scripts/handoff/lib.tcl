@@ -1,0 +1,60 @@
+# Liberty of one corner: the cells at their own corner, the SRAMs at theirs,
+# which at fast is -55 C against the cells' -40 C
+proc handoff_read_corner { corner } {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set cell_libs {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  set sram_libs {slow slow_1p08V_125C fast fast_1p32V_m55C}
+  if { ![dict exists $cell_libs $corner] } {
+    error "corner is slow or fast, not '$corner'"
+  }
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_libs $corner].lib
+  set srams [glob -nocomplain $kit/sg13g2_sram/lib/*_[dict get $sram_libs $corner].lib]
+  if { [llength $srams] == 0 } {
+    error "no SRAM Liberty for corner $corner in $kit/sg13g2_sram/lib"
+  }
+  foreach lib $srams {
+    read_liberty $lib
+  }
+}
+
+proc handoff_require { names } {
+  foreach name $names {
+    if { ![info exists ::env($name)] || $::env($name) eq "" } {
+      error "$name is not set"
+    }
+  }
+}
+
+# one shape of a pin, in database units from the outline's corner
+proc handoff_shape { out name layer box x0 y0 } {
+  puts $out [join [list shape $name [$layer getName] \
+    [expr { [$box xMin] - $x0 }] [expr { [$box yMin] - $y0 }] \
+    [expr { [$box xMax] - $x0 }] [expr { [$box yMax] - $y0 }]] "\t"]
+}
+
+# each port's worst setup and hold slack, clock ports aside; a port without
+# a path reads as about 1e30 and is written as -
+proc handoff_port_slacks { out } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if { $name in $clock_ports } {
+      continue
+    }
+    set slacks {}
+    foreach which {slack_max slack_min} {
+      set value [get_property $port $which]
+      if { $value eq "" || abs($value) > 1e20 } {
+        lappend slacks -
+      } else {
+        lappend slacks [format %.6f $value]
+      }
+    }
+    puts $out [join [list port $name [get_property $port direction] {*}$slacks] "\t"]
+  }
+}
