@@ -77,6 +77,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
+# wire parasitics for the estimates ahead of extraction, fitted to
+# sign-off's extraction of a routed run (flow/rc_flow.tcl). The electrical
+# repairs keep a margin, since a Steiner estimate still reads long nets
+# shorter than their routes.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_flow.tcl
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+
 # routing layers; Metal1 carries cell pins and rails, the router reaches
 # it for pin access only
 export MIN_ROUTING_LAYER = Metal2

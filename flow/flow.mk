@@ -27,7 +27,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # scripts keeps the results.
 FLOW_HOOKS := $(sort $(wildcard $(addprefix flow/,lib.tcl macro_plan.tcl floorplan.tcl \
   scan_replace.tcl pins.tcl macros.tcl rows.tcl pdn.tcl supply.tcl tracks.tcl \
-  fastroute.tcl place.tcl scan_stitch.tcl place_check.tcl config.mk pins/north.order)))
+  fastroute.tcl place.tcl scan_stitch.tcl place_check.tcl config.mk pins/north.order \
+  rc_flow.tcl rc_slow.tcl rc_fast.tcl)))
 FLOW_HOOK_SUM := $(firstword $(shell cat $(FLOW_HOOKS) | sha1sum))
 FLOW_STAMP := $(FLOW_RESULTS)/hooks.$(FLOW_HOOK_SUM).stamp
 
@@ -76,7 +77,7 @@ layout-check-bad: place
 
 flow-image: place
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init flow/image.tcl
+	  openroad -exit -gui -no_init -threads 4 flow/image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

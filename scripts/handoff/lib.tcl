@@ -1,13 +1,17 @@
 # Liberty of one corner: the cells at their own corner, the SRAMs at theirs,
-# which at fast is -55 C against the cells' -40 C
+# which at fast is -55 C against the cells' -40 C. The cells are read from
+# the platform's copy, as the flow and sign-off read them: the kit's copy
+# gives input pins capacitance ranges, whose upper ends read run B3's worst
+# setup 0.11 ns worse than sign-off.
 proc handoff_read_corner { corner } {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set cell_libs {slow slow_1p08V_125C fast fast_1p32V_m40C}
   set sram_libs {slow slow_1p08V_125C fast fast_1p32V_m55C}
   if { ![dict exists $cell_libs $corner] } {
     error "corner is slow or fast, not '$corner'"
   }
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_libs $corner].lib
+  read_liberty $platform/sg13g2_stdcell_[dict get $cell_libs $corner].lib
   set srams [glob -nocomplain $kit/sg13g2_sram/lib/*_[dict get $sram_libs $corner].lib]
   if { [llength $srams] == 0 } {
     error "no SRAM Liberty for corner $corner in $kit/sg13g2_sram/lib"

@@ -49,7 +49,7 @@ if { ![dict exists $cell_suffixes $corner] } {
   puts "FAIL unknown corner $corner"
   exit 1
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffixes $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_suffixes $corner].lib
 foreach lib [glob $kit/sg13g2_sram/lib/*_[dict get $sram_suffixes $corner].lib] {
   read_liberty $lib
 }
