@@ -6,12 +6,14 @@ requirements and the plan. They worked concrete cases through it and reported
 faults that they could show. A second reading of the plan against the
 requirements followed, on the reset views, the ring framing and the start-up
 of the consistency unit. Each fault below was checked and the plan changed as
-stated. The last column names the testbench run (``+test=NAME``) or flow run
-that covers it.
+stated. The last column names what covers the fix as built: a run of the
+testbench (``+test=NAME``), a unit test, a sign-off check, an item of the
+layout check or a run record (runs B1 to B3, P5, P7), and says where the fix
+rests on reasoning alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 10 40 30 15
+   :widths: 4 8 30 28 30
 
    * - id
      - severity
@@ -29,7 +31,12 @@ that covers it.
        ``HIST_M`` and saturating at ``2**m``, gates the subtraction. Until it
        is full the mean is over the logged entries, and bits 4 and 5 stay
        off.
-     - ``history``; gate-level runs from random starts
+     - ``history``: the trend from reset at ``HIST_M`` = 4 and across
+       writes of ``HIST_M`` to 3, bit 5 of every batch against the bench's
+       model and bit 4 against the count being full. Sign-off's gatesim
+       check runs it on the synthesized and final netlists from random
+       memory contents (run B3). The epoch unit test compares every record
+       with its model across writes of ``HIST_M``.
    * - R2
      - serious
      - Batches were framed by the epoch timer, whose phase the correlator
@@ -40,7 +47,11 @@ that covers it.
        estimate after the last close, copies the latest finished epoch
        record, and closes at its 64th estimate or with bit 6 after
        ``BATCH_GAP`` idle cycles.
-     - ``batch_boundary``; alarm latency figure of ``workload``
+     - ``batch_boundary``: bursts of 64 from 44 cycles before to 30 after
+       a boundary each make one batch of 64 without bit 6, joining the old
+       record before the record delay and the new one after it.
+       ``long_batch`` checks the close by the gap. Alarm latency figure of
+       ``workload`` (71 cycles).
    * - R3
      - serious
      - The ring node saw the core reset through a plain two-flop
@@ -50,7 +61,12 @@ that covers it.
      - Each domain sees the other's reset through a view that asserts from
        the other reset without waiting for a clock edge of the other domain.
        Payload registers have no reset.
-     - ``reset_core``, ``reset_ring``; crossings check
+     - ``reset_core``: at every ring cycle of a write and a read frame the
+       status shows the core reset from three ring cycles after ``rst_n``
+       falls. ``reset_ring`` and the ring unit test: a write that the core
+       took before a ring reset completes. Sign-off's crossings check (run
+       B3) confirms that each raw reset reaches only the first two stages
+       of its synchronizer and of the other domain's view.
    * - R4
      - serious
      - The consistency clock gate was enabled only while a batch was open. A
@@ -60,7 +76,12 @@ that covers it.
      - The gate is enabled while a batch is open, while any stage holds work,
        and while ``ch_valid`` is high. Input register, batch counter and epoch
        timer are never gated.
-     - ``long_batch``; alarm latency figure of ``workload``
+     - ``long_batch``: 65 estimates back to back at five values of
+       ``BATCH_GAP``, the first 64 alarming in cycle 71 and the 65th
+       opening a batch of its own. The consistency unit test fails if the
+       pipeline clock stops while a batch is active, or runs 12 cycles
+       after the unit went idle. That the input register, batch counter and
+       epoch timer are never gated rests on the RTL alone.
    * - R5
      - serious
      - The outline was to be sized from synthesized cell area. Scan, hold
@@ -68,8 +89,12 @@ that covers it.
        synthesized area ends at 54.7% or more.
      - The outline is sized at RTL freeze from the standard-cell area of the
        first routed run, with scan, tree and repair in and fill out.
-     - layout report of ``make signoff``; run B3 held 1.454 mm2 of cells,
-       57.1% of the trial core, which froze a die of 2656 x 1978 um
+     - Run B3: 1.454 mm2 of standard cells with scan, tree, repair and
+       diodes in and fill out, 57.1% of the trial core, from which the
+       outline was frozen at 2656 x 1978 um. Sign-off's goals check holds
+       the die at that size, and both goals stand as pending. Not yet
+       measured: the 53% on the frozen core is computed ((1.454 + 1.280) /
+       5.161 mm2), since no routed run on that outline is recorded.
    * - R6
      - serious
      - The delay 1 and delay 2 channel (80 x 703 um) was to hold stages 1 and
@@ -78,7 +103,12 @@ that covers it.
      - Channels hold only launch and capture registers, address counters and
        butterflies, at a placement density of at most 60%. Multipliers and
        twiddle tables sit in the centre at the channel mouths.
-     - placement density and global-route overflow of the first placed run
+     - Layout check item ``channels`` (every macro channel at most 60%
+       dense, no cell between macro backs): densest channel 24.6% on run
+       P5, item passed on run P7. Global-route overflow 0 on runs B1, B2
+       and B3 once the route hook set the layer adjustment of Metal3 to 0.3
+       and of Metal5 to 0, after 95 overflowing gcells between the history
+       macros before.
    * - R7
      - minor
      - Slow-corner SRAM input hold is 0.89 to 1.09 ns against a launch
@@ -87,9 +117,13 @@ that covers it.
      - The clock tree clocks every SRAM about 0.9 ns before its channel
        registers, which clears that hold and adds margin to the read paths.
        Write setup at the SRAM (at most 0.41 ns) allows it.
-     - hold at slow and fast in sign-off timing; hold-buffer count in the run
-       record. Run B3: SRAM lead 1.015 ns, 535 hold buffers after the tree
-       and 248 in the ECO stage, hold met at every corner
+     - Sign-off's slack check: hold met at slow, typical and fast in both
+       modes on run B3 (worst +0.045 ns). The post-tree hook stops the flow
+       if the lead leaves 0.85 to 1.05 ns, and run B3 read 1.015 ns. Run P5,
+       with ideal clocks, had 280 SRAM input pins short of hold by up to
+       0.67 ns. Not shown: that the lead clears the SRAM hold without delay
+       cells. Run B3 also holds 818 hold cells and 631 SRAM-input buffers,
+       and no run record says which of them serve SRAM pins.
    * - R8
      - minor
      - A ring read of a bin memory on the read port could meet the power
@@ -98,7 +132,12 @@ that covers it.
        cycles after the read, and a ring access takes only cycles that the
        data path leaves free. No two-port macro is read and written at one
        address in one cycle.
-     - ``readback``
+     - The power unit test fails if a bin memory is read and written at
+       one address in one cycle, or if a ring read shares a cycle with a
+       write, with ring reads throughout its stimulus. The consistency unit
+       test does the same for the statistics memory. ``readback`` checks
+       bins read over the ring during two passes of the model words against
+       the model, but does not aim a read at a word being written back.
    * - R9
      - minor
      - With ``rec_ready`` low over two epochs, records were dropped while
@@ -106,14 +145,19 @@ that covers it.
        wrong alarms.
      - The record carries the joined epoch number and the batch's alarm
        vector.
-     - ``backpressure``
+     - ``backpressure``: records dropped and alarms merged with either
+       ready input held low, with both, and with both at random. Records
+       must come in epoch order, each record's alarm field must lie within
+       the alarm taken for it, and the drop and merge counters must match.
    * - R10
      - minor
      - Identifier band bits 11 name no band, so the trend lookup read an
        undefined value.
      - Such an estimate is an input error, sets bit 6, and leaves the
        statistics alone.
-     - ``bad_input``
+     - ``bad_input``: identifiers 0xC0, 0xC5 and 0xFF set bit 6 and the
+       record's input error bit, count toward the 64, and leave every
+       statistics word unchanged, their own included.
    * - R11
      - serious
      - The view of the other domain's reset was a flop cleared
@@ -125,7 +169,13 @@ that covers it.
        clock, and only their output is used. The view therefore asserts
        within three cycles, which the interface states for frames in that
        window.
-     - ``reset_core``, ``reset_ring``; crossings check
+     - ``reset_core`` checks the three-cycle bound at every ring cycle of a
+       frame, and ``reset_ring`` that no frame cut by a ring reset reaches
+       the core. The race itself cannot show in the project's simulations,
+       which have no cell delays, so the fix is covered by reasoning only:
+       the crossings check (run B3) confirms that each raw reset reaches
+       only the first two stages of the view, and the RTL uses only the
+       fourth.
    * - R12
      - serious
      - A frame has no start marker. A frame that began one cycle after a
@@ -134,7 +184,11 @@ that covers it.
      - A frame is eight consecutive bytes with at least one idle cycle
        between frames, and after its reset the node decodes and forwards
        nothing until it has seen ``ring_in_valid`` low.
-     - ``reset_ring``
+     - ``reset_ring``: a release inside a run, in the cycle before a
+       frame and one idle cycle before a frame forwards and decodes nothing
+       of that run or frame, and a frame five idle cycles after a release
+       is decoded. The ring unit test cuts a frame by a ring reset at byte
+       3 and checks that no frame is decoded from the rest of the run.
    * - R13
      - serious
      - A core reset during a ring access left the node waiting for a
@@ -149,7 +203,13 @@ that covers it.
        seen the request low. The testbench's sweep found two ways in which
        the first form of this fix still let a write land after a short core
        reset; both are closed.
-     - ``reset_core``
+     - ``reset_core``: resets of 2 and of 100 cycles falling at every ring
+       cycle of a write frame and of a read frame with their handshakes. No
+       write lands after the reset (read again 30 ring cycles later), an
+       accepted access that the reset cut shows the abandoned bit, and the
+       node takes frames again within eight ring cycles of the release. The
+       ring unit test covers an outstanding read and write and a reset that
+       ends before the node has dropped its request.
    * - R14
      - serious
      - After a core reset the first batch opened before any epoch boundary
@@ -159,14 +219,38 @@ that covers it.
      - The epoch record has a valid flag, set at the first boundary after
        every band has finished an excess. A batch that joined a record
        without it keeps bits 0 to 5 off and leaves the statistics unchanged.
-     - ``reset_core``
+     - ``reset_core``: the first batch after a reset, with boundaries
+       passed but no frame finished, joins an invalid record, has bits 0 to
+       5 off and leaves the statistics of eight identifiers unchanged. The
+       first valid record is checked against the history entries with the
+       words starting at each of 32 phases of the epoch.
+
+Coverage
+--------
+
+The testbench runs are those of sign-off's bench check on the RTL, and its
+gatesim check repeats every one of them on the synthesized and final
+netlists from three random starts and from all ones. Both passed on run B3.
+The unit tests are the module testbenches of the ingress, window, FFT,
+power, epoch and consistency units and of the ring node with the register
+file. They are started by hand, neither ``make ci`` nor sign-off runs them,
+and the run records note their results only for the RTL changes after run
+P1. The layout check runs on the placement that CI makes.
+
+Three fixes rest wholly or in part on reasoning. The race of R11 cannot
+show in a simulation without cell delays. For R7, hold is met, but not
+shown to be met by the lead alone. For R4, nothing tests that the input
+register, batch counter and epoch timer stay on the free clock. R5 waits for
+a routed run on the frozen outline.
 
 Not reached by the review
 -------------------------
 
 The review did not reach scan capture between the two clocks, chain lengths,
-or floorplans for FFT lengths of 128 and 512. The specification now settles
-the FFT fill and first valid frame, the C/N0 conversion at full scale (clamped
-at 90 dB-Hz), the history entry's fields, a write of ``EPOCH_LEN`` in
-mid-epoch, and ring access to the statistics memory while a batch is running.
-These have had no separate review.
+or floorplans for FFT lengths of 128 and 512. The specification (section
+Test) now gives the chain rules and lengths, and capture between the clocks
+stays undefined, since the block comes without ATPG patterns. The
+specification also settles the FFT fill and first valid frame, the C/N0
+conversion at full scale (clamped at 90 dB-Hz), the history entry's fields,
+a write of ``EPOCH_LEN`` in mid-epoch, and ring access to the statistics
+memory while a batch is running. These have had no separate review.

@@ -172,3 +172,445 @@ carries no signal. The grid is sized in the Drogue-SPM specification
 layer or cut above 70% of its current density limit at 1.25 times that
 current. Run B3 measured 1.20% on ``VSS`` at the workload and 1.50% at 1.25
 times it.
+
+Clocks, resets and budgets
+--------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - registers
+   * - core
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - everything but the ring node, scan chains 0 to 6
+   * - ring
+     - ``ring_clk``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - the ring node, scan chain 7
+
+The two clocks are asynchronous. Their uncertainty is 0.25 ns for setup and
+0.05 ns for hold, and every cell and net is derated by 5% (0.95 early, 1.05
+late). The register ring's request and acknowledge cross inside the block,
+each through a two-flop synchronizer. The block bounds every path between
+the clocks to 8.333 ns with ``set_max_delay`` (clock latency ignored) and
+drops their hold checks. A chip-level run that times the block flat takes
+these exceptions from the standalone constraints of the hand-off.
+
+The constraints drive every input with an ``sg13g2_buf_4`` and load every
+output with 10 fF. Every minimum delay is 0.
+
+.. list-table:: Port budgets (maximum delay, ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - func
+     - shift
+   * - ``fe_valid``, ``fe_data``, ``fe_gain``
+     - ``clk``
+     - in
+     - 3.3
+     - 16.0
+   * - ``ch_valid``, ``ch_data``, ``rec_ready``, ``alm_ready``
+     - ``clk``
+     - in
+     - 4.2
+     - 16.0
+   * - ``rec_valid``, ``rec_data``, ``alm_valid``, ``alm_vector``
+     - ``clk``
+     - out
+     - 3.8
+     - 16.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``
+     - ``clk``
+     - in
+     - 3.333
+     - 16.0
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - out
+     - 3.333
+     - 16.0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - in
+     - 18.0
+     - 16.0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - out
+     - 18.0
+     - 16.0
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - in
+     - 16.0
+     - 16.0
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - out
+     - 16.0
+     - 16.0
+
+The scan and test budgets, and every budget in shift, are 40% of the
+clock's period. The delays count from the clock edge as it reaches the
+block's registers, not from the clock pin. Once the tree is built, each
+delay takes as its reference the register clock pin nearest the mean
+arrival at that clock's registers at every corner (clock gates and macros
+are left out of the mean). An input budget is therefore the time that the
+sending register may take from its clock edge to the pin when it is clocked
+at the same moment as the block's registers, and an output budget is what
+the receiving register needs on the same terms. The chip's clock tree must
+balance the block's insertion delay against the neighbours' registers to
+keep these budgets. On run B3 the mean insertion at slow was 2.42 ns (skew
+0.33 ns), with every port register within 0.18 ns of the mean. The Liberty
+views of the hand-off include the insertion delay in their arcs.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - port
+     - released by
+     - seen in the other domain by
+     - minimum low time
+   * - ``rst_n``
+     - ``u_core_reset``, two flops on ``clk``
+     - ``u_core_view`` on ``ring_clk``
+     - 2 cycles of ``clk``
+   * - ``ring_rst_n``
+     - ``u_ring_reset``, two flops on ``ring_clk``
+     - ``u_ring_view`` on ``clk``
+     - 2 cycles of ``ring_clk``
+
+Both resets are active low and asserted asynchronously. What each one clears
+and how the other domain sees it are given in the Drogue-SPM interface
+specification (section Resets). With ``test_mode`` high the synchronizers are
+bypassed, so each port clears the flops of its domain directly.
+
+No clock times the resets inside the block. The block's constraints bound
+the path from each reset pin to every synchronizer and view to 8.333 ns and
+drop the removal checks, so the chip must constrain the path from the reset
+source to the pin and ensure the minimum low time itself. The Liberty views
+model this bound poorly: at the reset pins they read 0.44 ns (fast) to
+1.00 ns (slow) more slack than flat timing of the layout with the project
+constraints. The chip level
+must therefore time these two pins flat with the hand-off netlist and
+parasitics, or keep 1.0 ns of margin over what the views report.
+
+Test mode
+---------
+
+Every flip-flop is a scan flip-flop. The flops are stitched into eight chains
+after global placement, in placement order: chains 0 to 6 hold the ``clk``
+flops in pieces of nearly equal length, and chain 7 holds the ``ring_clk``
+flops. Each chain holds the flops of one clock only, so no chain needs a
+lockup latch, and no chain ends on the first stage of a synchronizer. The
+order changes with every layout, so test patterns must follow the chain
+order file of the hand-off of the same run.
+
+.. list-table:: Scan chains of run B3
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 1471 each
+   * - 1, 3, 5
+     - ``clk``
+     - 1470 each
+   * - 7
+     - ``ring_clk``
+     - 114
+   * - all
+     - 
+     - 10,408
+
+Shift runs at 25 MHz on both clocks, which is mode ``shift`` of the
+constraints.
+
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - port
+     - clock
+     - in shift
+     - in functional mode
+   * - ``scan_en``
+     - 
+     - 1
+     - 0
+   * - ``test_mode``
+     - 
+     - 1
+     - 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - chain data
+     - ``scan_in`` ignored, ``scan_out`` undefined
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - chain data
+     - ``scan_in`` ignored, ``scan_out`` undefined
+   * - ``clk``, ``ring_clk``
+     - 
+     - 25 MHz
+     - 120 MHz, 25 MHz
+   * - ``rst_n``, ``ring_rst_n``
+     - 
+     - held high
+     - through the synchronizers
+
+The functional inputs may take any value during shift. In shift the block
+behaves as follows:
+
+* Every clock gate (``sg13g2_slgcp_1``) takes ``scan_en`` on its test
+  enable, so all of them are open while ``scan_en`` is high. With
+  ``scan_en`` low they follow their functional enables.
+* Every SRAM wrapper gates the memory enables with ``scan_en``, so no macro
+  is read or written during shift and the contents survive it. With
+  ``scan_en`` low the enables follow the logic, so a capture cycle can
+  access a macro. The macros are in no chain.
+* With ``test_mode`` high each reset synchronizer passes its port straight
+  to the flops of its domain, and the reset views are cleared by the other
+  domain's port as in functional mode. A reset pulled low during shift
+  therefore clears chain flops, and both must be held high.
+
+Sign-off times two modes: ``func``, with ``scan_en`` and ``test_mode`` held
+at 0, and ``shift``, with both held at 1. Neither times a change of those
+two inputs, nor capture with ``test_mode`` high and ``scan_en`` low. Only the
+flow's own timing during placement and repair leaves them free, at the
+``clk`` budget of 3.333 ns, which covers the scan enable tree and the reset
+bypass. Scan capture between the two clocks was not covered by the design
+review (section Not reached by the review).
+
+The block provides no scan compression and no access to the SRAMs'
+built-in self-test, whose inputs every wrapper ties to 0 (the Drogue-SPM
+specification, section Memories). No ATPG patterns exist and no fault
+coverage has been computed. What exists is the project's scan shift
+simulation, which ``make signoff`` runs on the final netlist. It holds
+``scan_en`` and ``test_mode`` high and both resets inactive, shifts a single
+one, a pseudo-random pattern and its inverse through every chain while the
+functional inputs toggle at random, and watches every macro enable. It is a
+logic simulation without cell delays, and the SRAMs are replaced by models
+that only watch their enables. On run B3 every chain came out at the
+length of the order file with every bit as shifted in, and no memory enable
+was high at any of 215,616 macro clock edges. Its self-test runs a netlist
+with one chain a flop short and one macro enable driven by a chain flop, and
+must see both.
+
+Power
+-----
+
+The power figures are those of run B3 at the typical corner (1.2 V, 25 C),
+with the activity of the testbench's workload run (``+test=workload``,
+512.7 us, 61,527 ``clk`` cycles) annotated on every pin of the final
+netlist. The IR analysis scales the currents by 1.25, the project's
+peak-load figure.
+
+.. list-table:: Power of run B3 (mW)
+   :header-rows: 1
+
+   * - group
+     - workload
+     - 1.25 times
+   * - clock
+     - 60.7
+     - 75.9
+   * - sequential
+     - 40.9
+     - 51.1
+   * - combinational
+     - 1.4
+     - 1.8
+   * - macros
+     - 15.4
+     - 19.3
+   * - total
+     - 118.4
+     - 148.0
+
+Of the total, 98.4 mW is internal power, 20.0 mW switching and 0.02 mW
+leakage. The four FFT delay macros draw 15.3 mW of the macros' share.
+
+.. list-table:: Static IR drop of run B3
+   :header-rows: 1
+
+   * - rail
+     - at the workload
+     - at 1.25 times
+   * - ``VDD``
+     - 9.88 mV (0.82%)
+     - 12.35 mV
+   * - ``VSS``
+     - 14.41 mV (1.20%)
+     - 18.01 mV
+   * - limit
+     - 19.2 mV (1.6%, the Drogue-SPM specification)
+     - 24.0 mV (2%, the project's IR report)
+
+Both worst points lie in the north band, about 1.6 mm from the supply pins.
+At 1.25 times the workload the worst current density is 0.42 of 70% of the
+technology LEF's DC limit, on a ``VDD`` Metal1 rail. The worst strap, a
+``VSS`` TopMetal1 strap at its pin, reaches 0.30, and no via reaches 0.19.
+The analysis is static, with ideal supplies at the ten pins, and gives no
+dynamic drop.
+
+The activity is the average over the whole workload run, which includes
+configuration over the ring, a core reset and phases below full rate. It is
+not a sustained full-rate load (the bin-average and floor macros, for
+example, are enabled in 2.4% of the run), and the activity comes from a
+simulation without cell delays, so glitch power is left out. No peak power
+has been measured. The 1.25 factor stands in for it.
+
+Hand-off views
+--------------
+
+The views are built by ``make handoff HANDOFF_RUN=NAME`` after ``make
+signoff``, from the final results and the ECO stage's extraction, into
+``build/handoff``. They are not committed. Each check must refuse a broken
+copy of its view in a self-test: an abstract with a pin moved by 0.48 um or
+without its Metal5 obstruction, a timing view with one setup arc 0.2 ns
+longer, a chain order without one flop or with a ``clk`` flop listed in
+``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
+faster, and a manifest of a folder without the GDS. All were refused on run
+B3.
+
+The views so far are those of run B3 on the trial die of 2560 by 1910 um,
+with that run's pin positions and its 40 um supply pins. They do not fit the
+frozen outline and must be rebuilt from the first run on it that passes
+``make signoff``.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - file
+     - check, and its result on run B3
+   * - layout
+     - ``drogue_spm.gds``
+     - Sign-off's DRC (the kit's main deck, 590 rules) and LVS passed. The
+       extra decks were not run, and run B3's 40 um supply pins exceed the
+       30 um that rule Slt.c.TM2 allows without slits.
+   * - abstract
+     - ``drogue_spm.lef``
+     - Read back with the technology LEF and compared pin by pin with the
+       layout: size, every pin's direction, use and shapes, five ``VDD``
+       and five ``VSS`` shapes on TopMetal2, and an obstruction on every
+       layer that the layout uses. Run B3 gave 252 pins (250 signal) on
+       2560 by 1910 um, with obstructions on Metal1 to TopMetal2.
+   * - timing views
+     - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
+     - Compared port by port with flat timing of the layout without
+       derates. Every clocked port was within 50 ps at both corners, with
+       output hold allowed up to 150 ps later.
+   * - netlist
+     - ``drogue_spm.v``
+     - The final netlist with the scan chains. The chain check and the scan
+       shift simulation read it.
+   * - chain order
+     - ``drogue_spm_scan_chains.txt``
+     - Traced in the layout database. Every flop's order and clock domain
+       matched the netlist and the order stitched at placement (10,408 flops
+       in the lengths of section Test mode).
+   * - parasitics
+     - ``drogue_spm_slow.spef``, ``drogue_spm_fast.spef``
+     - The ECO stage's extraction, with capacitance at 1.12 and 0.88 times
+       the kit's nominal rules. Every timing session of the checks reads
+       it.
+   * - constraints
+     - ``drogue_spm_MODE_CORNER.sdc`` for ``func`` and ``shift`` at
+       ``slow`` and ``fast``
+     - Written by ``write_sdc`` from the project constraints on the layout
+       and free of Tcl and helper procedures. Each read back to the same
+       worst and total slacks within 0.5 ps and to the same slack at every
+       port.
+   * - IR report
+     - ``drogue_spm_ir_report.txt``
+     - Copied from the IR report of ``make signoff`` (section Power). The
+       drop map that the report names stays beside the report and is not
+       copied.
+   * - manifest
+     - ``drogue_spm_manifest.txt``
+     - Gives the run name, the commit and state of the work tree that wrote
+       the views, the layout database's SHA-256, and each view's size and
+       SHA-256.
+
+The abstract's obstructions cover every layer from Metal1 to TopMetal2 over
+the whole occupied area (on run B3, x 0 to 2551.35 um at full height), so
+the chip level cannot route over the block. The abstract carries no antenna
+data, so antennas at the pins can only be checked on the flat layout.
+
+The timing views hold one cell, ``drogue_spm``, in functional mode. Each
+corner is written in a session of its own, with the standard cells and the
+SRAMs at their own libraries for that corner: slow is 1.08 V and 125 C for
+both, and fast is 1.32 V with the cells at -40 C and the SRAMs at -55 C, the
+temperature at which the kit characterizes them. ``VDD`` and ``VSS`` are
+supply pins. The views are written without the constraints' driving cells,
+whose delay the chip level adds with its own drivers, but each input keeps
+the slew that its ``sg13g2_buf_4`` gave in the layout. Three differences
+from flat timing remain, and the chip level must allow for them:
+
+* The views carry no OCV derate. Against flat timing with the project's 5%
+  derate, the inputs read up to 0.435 ns more setup slack and 0.286 ns more
+  hold slack at slow, and 0.186 ns and 0.121 ns more at fast. The chip level
+  must add that margin or apply boundary derates of its own.
+* Each output keeps only its latest clock-to-output path, so hold at an
+  output reads 0.04 to 0.11 ns later than flat timing without derates at
+  slow (0.03 to 0.07 ns at fast).
+* The resets are bounded only by ``set_max_delay``, which the views read
+  with 0.44 to 1.00 ns more slack (section Clocks, resets and budgets).
+
+The chain order file begins with two comment lines. Each chain then has a
+header line, ``chain N scan_in[N] scan_out[N] length L``, followed by one
+line a flop in shift order, the first taking
+``scan_in`` and the last driving ``scan_out``. A flop line gives the
+instance name as in the netlist and its clock domain, ``clk`` or
+``ring_clk``::
+
+   chain 7 scan_in[7] scan_out[7] length 114
+     u_ring.ring_out_data\[7\]$_DFF_PN0_ ring_clk
+     u_ring.ring_out_data\[3\]$_DFF_PN0_ ring_clk
+
+In the standalone constraints every port delay names as its reference pin
+the clock pin of a register of the hand-off netlist, the one nearest the
+mean arrival of its clock at that corner, so each corner has a file of its
+own. The header gives the mode, the corner and the generator.
+
+.. list-table:: Worst slacks with the standalone constraints, run B3 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - slow
+     - -0.260
+     - +0.003
+   * - ``func``
+     - fast
+     - +2.444
+     - +0.001
+   * - ``shift``
+     - slow
+     - +3.892
+     - +0.069
+   * - ``shift``
+     - fast
+     - +6.733
+     - +0.001
+
+These are read with the hand-off parasitics. Sign-off, on its own
+extraction of the same layout, read -0.148 ns setup and +0.060 ns hold in
+``func`` at slow, and +2.469 ns and +0.045 ns at fast. The difference has
+not been traced.

@@ -10,8 +10,8 @@ channel estimates. It is one flat block, ``drogue_spm``, in IHP SG13G2 with a
 What is seen at the ports and registers is given in the interface
 specification (Drogue-SPM interface). This document gives the data path
 arithmetic, which the reference model follows bit for bit, the clocking, the
-memories, the floorplan and the power grid, with the sizes and margins that
-follow from them.
+memories, scan test, the floorplan and the power grid, with the sizes and
+margins that follow from them.
 
 Data path
 ---------
@@ -298,8 +298,8 @@ At the close, with ``f`` the number of failing estimates:
    * - 7
      - any of bits 0 to 5
 
-Clocks, resets and modes
-------------------------
+Clocking
+--------
 
 .. list-table::
    :header-rows: 1
@@ -311,45 +311,247 @@ Clocks, resets and modes
      - domain
    * - core
      - ``clk``
-     - 8.333 ns
-     - 40 ns
-     - everything but the ring node
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - everything but the ring node, the SRAMs included
    * - ring
      - ``ring_clk``
-     - 40 ns
-     - 40 ns
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
      - ``spm_ring_node``
 
-The two clocks are asynchronous. A ring request crosses to the core as a
-four-phase request and acknowledge, each through a two-flop synchronizer. The
-request payload (write flag, address, write data) is held in ring-domain
-registers that change only while the request is low, and the response payload
-(read data, error) in core-domain registers that change only while the
-acknowledge is low. No reset clears a payload register.
+The two clocks are asynchronous. Sign-off times two modes from the same
+constraints. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and
+mode ``shift`` holds both at 1 (section Test). Uncertainty is 250 ps for
+setup and 50 ps for hold in both modes, with 5% OCV on cells and nets (0.95
+early, 1.05 late).
 
-``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released through a two-flop reset synchronizer of their own clock. Each domain
-sees the other's reset through a view: a two-flop synchronizer of its own
-clock, cleared asynchronously by the other reset, followed by two more flops
-of its own clock, so the logic that uses the view sees it change only at its
-own clock edges. The view asserts within three of its own clock cycles and
-releases two to three cycles after the other domain's synchronizer does. In
-``test_mode`` the reset synchronizers are bypassed.
+Clock gates
+~~~~~~~~~~~
 
-Modes are ``func`` and ``shift`` (scan shift at 25 MHz with ``scan_en`` and
-``test_mode`` at 1). Uncertainty is 250 ps for setup and 50 ps for hold in
-both modes, with 5% OCV on cells and nets. Clock gates are ``sg13g2_slgcp_1``
-behind ``spm_clock_gate``, with ``scan_en`` on the test enable. They gate the
-register file, the epoch unit's boundary snapshot and record registers, the
-consistency pipeline and its copy of the epoch record, and the ingress word
-register. The consistency pipeline's gate is enabled while a
-batch is open, while any stage holds an estimate or a closing result, and
-while ``ch_valid`` is high. The input register, the batch counter and the
-epoch timer are never gated.
+Seven clock gates stop registers that load only on rare events. Each is an
+``sg13g2_slgcp_1`` behind ``spm_clock_gate``, with ``scan_en`` on its test
+enable, so every gated clock runs during scan shift. ``test_mode`` does not
+reach the gates.
 
-Full scan uses eight chains, chains 0 to 6 in the core domain and chain 7 in
-the ring domain. No chain ends on a synchronizer's first stage. Every SRAM's
-memory enables are forced off while ``scan_en`` is high.
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enabled
+   * - ``u_ingress.u_word_gate``
+     - word and gain registers
+     - in the cycle of an accepted word
+   * - ``u_regs.u_config_gate``
+     - configuration registers
+     - in the access cycle of a write to one of them
+   * - ``u_epoch.u_snap_gate``
+     - boundary snapshot
+     - in the boundary cycle
+   * - ``u_epoch.u_record_gate``
+     - epoch record
+     - in the record's update step after the boundary
+   * - ``u_consist.u_record_gate``
+     - the batch's copy of the epoch record
+     - in every cycle that leaves no batch open
+   * - ``u_consist.u_band_gate``
+     - band fields of that copy
+     - in the cycle of a batch's opening estimate
+   * - ``u_consist.u_pipe_gate``
+     - estimate pipeline
+     - while a batch is open, while any stage holds an estimate or a
+       closing result, and while ``ch_valid`` is high
+
+The input register, the batch counter and the epoch timer are never gated.
+Every gate but the snapshot's also opens while its unit's reset is
+asserted, so that a reset held low from power-up, which has no falling
+edge, still clears the gated registers in an event-driven simulation. The
+snapshot registers have no reset.
+
+The platform's flow lists ``sg13g2_slgcp_1`` as a cell not to use, and the
+flow's own list leaves it out. The gates are not protected from the
+resizer, which must stay free to buffer ``scan_en`` and the enables.
+
+A gate's clock pin is a sink of the ``clk`` tree ahead of the subtree that
+it drives. It therefore takes its clock earlier than the flip-flops that
+launch its enable (1.0 to 1.4 ns into the tree on runs B1 and B2, against
+2.4 ns and more at the flip-flops), and the enable path loses the
+difference. The pipeline gate's enable is registered a cycle ahead from the
+stages' flags for that reason, so only ``ch_valid`` reaches it through
+logic. On run B3 that enable had 0.523 ns of setup slack after extraction.
+
+Crossings
+~~~~~~~~~
+
+A ring access crosses between the clocks as a four-phase handshake. The
+ring node raises ``req`` and the core answers with ``ack``, each through a
+two-flop synchronizer (``spm_sync2``) of the receiving clock. Each payload
+is held by its sender while its strobe is high, and the receiver loads it
+only on the synchronized strobe. No reset clears a payload register, so
+neither reset can change a payload in the middle of a handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - request
+     - ``u_ring.req`` (``ring_clk``)
+     - ``u_regs.u_req_sync`` (``clk``)
+     - synchronizer
+   * - acknowledge
+     - ``u_regs.ack`` (``clk``)
+     - ``u_ring.u_ack_sync`` (``ring_clk``)
+     - synchronizer
+   * - request payload
+     - ``u_ring.req_write``, ``req_addr``, ``req_wdata``
+     - the core's access registers, loaded on the synchronized request
+     - qualified
+   * - response payload
+     - ``u_regs.rsp_rdata``, ``rsp_error``
+     - the node's held data and error flag, loaded on the synchronized
+       acknowledge
+     - qualified
+   * - core reset
+     - ``rst_n``
+     - stages 1 and 2 of ``u_core_reset`` and ``u_core_view``
+     - reset, mode ``func``
+   * - ring reset
+     - ``ring_rst_n``
+     - stages 1 and 2 of ``u_ring_reset`` and ``u_ring_view``
+     - reset, mode ``func``
+
+These are the crossings of the sign-off configuration, and its crossings
+check requires every crossing and asynchronous input to match one of them
+with the structure of its scheme. The reset entries hold in mode ``func``
+only, because ``test_mode`` passes both ports to every flip-flop of their
+domains. Mode ``shift`` only moves the chains, which the check leaves out.
+
+The constraints bound every path between the clocks, and every path from a
+reset port, to 8.333 ns with clock latency ignored, and drop their hold and
+removal checks. The handshake leaves ample margin against that bound:
+
+* The request payload last changes at the ring edge that takes byte 7, and
+  ``req`` rises at the next ring edge, 40 ns later. The core loads the
+  payload two core edges after its first stage has caught ``req`` at the
+  earliest, so the payload has settled at least 48 ns before it is loaded.
+* The response payload last changes one core cycle before ``ack`` rises.
+  The node loads it two ring edges after its first stage has caught ``ack``
+  at the earliest, which leaves at least 80 ns.
+
+A synchronizer's first stage has one period of the receiving clock, less
+its clock-to-output and the second stage's setup, to settle. No MTBF figure
+has been computed.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - port
+     - released by
+     - seen by the other domain through
+   * - core
+     - ``rst_n``
+     - ``u_core_reset``, two flops on ``clk``
+     - ``u_core_view`` on ``ring_clk`` (``core_running``)
+   * - ring
+     - ``ring_rst_n``
+     - ``u_ring_reset``, two flops on ``ring_clk``
+     - ``u_ring_view`` on ``clk`` (``ring_running``)
+
+Both resets are active low, asserted asynchronously and released by their
+synchronizer at the second edge of their clock after the port rises. The
+released resets are timed as recovery and removal in their own domain. In
+``test_mode`` each synchronizer passes its port straight to its domain
+(section Test). What each reset clears is given in the interface
+specification (Drogue-SPM interface, section Resets).
+
+A view (``spm_reset_view``) has four flip-flops on the receiving clock. The
+first two are cleared by the other domain's port, so they catch a pulse of
+any length. The last two are cleared by the receiving domain's own reset and
+retime the first two, so that logic of the receiving domain sees the view
+change only at its own clock edges, and only the fourth stage is used. The
+view asserts within three cycles of its clock after the other port falls,
+since the second stage clears at once and the third and fourth pass it on
+at the next two edges, one edge later if the third stage goes metastable.
+It releases from the fourth edge after the other port rises.
+
+Clock tree
+~~~~~~~~~~
+
+The flow builds a tree for each clock with sink clustering. A leaf cluster
+takes at most 8 sinks, because the Liberty's default fanout limit of 8 holds
+on clock nets as well, and the trunk gets a buffer every 100 um. The
+cluster diameter is left to the tree builder, since a fixed 60 um spread
+the flip-flops over 2.44 to 3.24 ns on run B1, against 2.44 to 3.11 ns on
+run B2. Leaves are driven by ``sg13g2_buf_4``, and the tree builder takes
+``sg13g2_buf_4``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` for the levels
+above.
+
+A leaf of 8 flip-flops loads 23 fF of clock pins (2.9 fF each at typical).
+At typical, with 0.1 ns at its input, the output transition of
+``sg13g2_buf_4`` is 23 ps unloaded and rises by about 0.9 ps a fF. It meets
+sign-off's clock-pin slew limit of 150 ps up to about 140 fF, which leaves
+some 115 fF, or 700 um of clock wire at 0.17 fF/um, for the cluster's net.
+A larger leaf buffer gains nothing there and costs area (45.4 um2 for
+``sg13g2_buf_16`` against 14.5 um2). Run B3 was built before the leaf
+buffer was set and took ``sg13g2_buf_16`` throughout: 2,726 buffers in
+0.124 mm2, of them 1,444 leaves for the 9,316 register sinks of ``clk``.
+Leaves of ``sg13g2_buf_4`` take 0.045 mm2 less at that count. No run record
+covers a tree with the smaller leaves yet.
+
+The tree builder hangs a few flip-flops straight on inner nets of the tree,
+whose long wires gave them slews of up to 0.39 ns at typical. The post-tree
+hook gives each a buffer of the leaves' kind beside it (102 on run B3).
+
+The SRAMs are clocked ahead of their channel registers by
+``MACRO_CLOCK_LEAD``, 0.9 ns at the slow corner. Their 24 clock pins are
+taken off ``clk`` before the tree is built and hung afterwards on an early
+branch of their own:
+
+* A root ``sg13g2_buf_16`` below the ``clk`` pin, 20 um inside the core's
+  north edge, drives one head for each side of the die, on a spine 15 um in
+  from the inner edge of that side's macros.
+* The same number of ``sg13g2_buf_16`` stages leads from the root to each
+  head, and the same number of ``sg13g2_buf_8`` stages from a head to every
+  SRAM, one stage for each 300 um of route, so that near and far SRAMs
+  arrive close together. The last stage sits 10 um outside the SRAM's pin
+  edge.
+* A head serves at most seven SRAMs, and the flow stops if a side has more.
+  The west column and the east side hold seven each.
+
+On run B3 the branch had five stages to each head and four from a head to
+each SRAM, 67 buffers in all (1 + 2 x 5 + 14 x 4).
+
+The lead is derived from the SRAM input hold at the slow corner. A launch
+flip-flop's data reach an SRAM pin its clock-to-output of 0.27 ns after
+the registers' clock, which must cover the worst data-pin hold of 1.09 ns
+and the 0.05 ns hold uncertainty, so the SRAM clock must lead by at least
+0.87 ns. The post-tree hook compares the flip-flops' mean arrival with the
+middle of the SRAM pins' arrivals. It adds ``sg13g2_buf_4`` delay stages
+ahead of the register tree while the lead is below 0.85 ns, or ahead of the
+branch while it is above 1.05 ns, and stops the flow if the lead is still
+outside that band. The band is lopsided because a short lead eats the SRAM
+hold, while a long one only takes from the write side, which keeps 6.8 ns
+(section SRAM reads). Run B3 read a flip-flop mean of 2.755 ns, SRAM pins
+at 1.642 to 1.838 ns and a lead of 1.015 ns.
+
+Note that the 5% derate applies to both insertion delays in a hold check,
+which takes about 0.2 ns from the lead at run B3's delays. Run B3 met hold
+at every corner in both modes with its SRAM-pin buffers and 818 hold cells
+in, and none of its reports gives the SRAM pins' hold margin apart.
+
+The port budgets count from the mean clock arrival at the registers, so a
+register at a port must be clocked near that mean. Sign-off's clocks check
+holds it there, and on run B3 every port register lay within 0.18 ns of
+the mean arrival, with a mean insertion of 2.42 ns at slow, a skew of
+0.33 ns and a worst clock-pin slew of 134 ps at typical.
 
 Memories
 --------
@@ -422,7 +624,10 @@ follow the same rule.
 The macros' input hold at the slow corner is 0.89 to 0.94 ns on address pins
 and 1.02 to 1.09 ns on data pins, against a launch flip-flop's 0.27 ns. The
 clock tree therefore clocks every SRAM about 0.9 ns before its channel
-registers. That clears the hold without delay cells and adds 0.9 ns to the
+registers. The lead is sized to clear that hold without delay cells,
+although the 5% derate takes about 0.2 ns of it back in a hold check, and
+the hold repair adds cells where it then falls short (run B3 did not report
+how many of its 818 hold cells serve SRAM pins). The lead adds 0.9 ns to the
 read paths above. The write side then has ``8.333 - 0.9 - 0.41 - 0.25 = 6.8``
 ns from a launch flip-flop to the macro's setup (at most 0.41 ns), which a
 direct wire meets.
@@ -466,6 +671,101 @@ uncertainty before its first register. Every input goes into a register with
 at most a gate in front of it. Outputs come straight from registers, which
 leaves ``8.333 - 3.8 - 0.25`` = 4.3 ns of clock-to-output and wire. Ring
 ports have 18 ns of the 40 ns ring period both ways.
+
+Test
+----
+
+Drogue-SPM has full scan. Every flip-flop is replaced by its scan twin
+(``sg13g2_sdfrbpq_1``) at the floorplan stage, and the flow stops if one
+has none. The replacement runs ahead of the supply connections, because the
+tool's scan replacement crashes on this kit once the cells' supply pins are
+on a net.
+
+.. list-table:: Test inputs
+   :header-rows: 1
+
+   * - input
+     - when high
+   * - ``scan_en``
+     - every flip-flop takes its scan input, every clock gate is open, and
+       every SRAM's memory enables are held off
+   * - ``test_mode``
+     - each reset synchronizer passes its port straight to the flip-flops of
+       its domain, while the reset views and the clock gates are unchanged
+
+Mode ``shift`` of the constraints holds both inputs at 1 and runs both
+clocks at 40 ns (25 MHz). Every port budget in shift, and the scan and test
+budgets in every mode, are 40% of the clock's period. Both resets must be
+held high during shift, since with ``test_mode`` high they clear chain
+flip-flops directly. Sign-off times no capture with ``test_mode`` high.
+Only the flow's own timing, which reads the constraints with both inputs
+free, covers the reset bypass at the functional clocks. The ports' states
+for a tester are given in the integration specification (Drogue-SPM
+integration, section Test mode).
+
+Chains
+~~~~~~
+
+The flip-flops form eight chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flip-flops in seven pieces
+of equal length, and chain 7 holds the ``ring_clk`` flip-flops alone. No
+chain mixes the clocks, so shift has no path between them and needs no
+lockup latch. A falling-edge flip-flop would need one, and the stitcher
+stops on it (the design has none).
+
+The chains are stitched by location after global placement, by the
+project's own stitcher rather than the flow's scan planner, which mixes
+clock domains and adds no lockup latches. The ``clk`` flip-flops are swept
+in a serpentine over horizontal strips 60 um high and cut into seven pieces
+of equal flop count. Each chain is then ordered nearest neighbour first
+from its ``scan_in`` pin, over a grid of 25 um buckets. The RTL ties every
+``scan_out`` low, and the stitcher puts the chain's last flip-flop in place
+of the tie, through the port's buffer. The order changes with every layout
+and is handed off with the scan netlist.
+
+A synchronizer's first stage must feed its second stage and nothing else,
+as the crossings check requires. The stitcher therefore keeps each second
+stage right behind its first stage, so that the first stage's output
+reaches only the second stage's data and scan inputs. No chain can then end
+on a first stage, where it would drive a scan output. The design has six
+synchronizers: the two reset synchronizers, the two views and the two
+handshake synchronizers.
+
+On run B3 the seven core chains held 1,470 or 1,471 flip-flops and chain 7
+held 114, 10,408 in all. A load takes 1,471 shift cycles, 58.8 us at
+25 MHz, and a tester pads chain 7 to that length.
+
+SRAMs in shift
+~~~~~~~~~~~~~~
+
+Every SRAM wrapper gates the memory enables with ``scan_en``, so no macro
+is read or written during shift, whatever the chains carry to its address
+and data pins, and the contents survive it. With ``scan_en`` low the
+enables follow the logic, so a capture cycle can access a macro. The
+macros are in no chain and have no bypass.
+
+Checks
+~~~~~~
+
+The layout check verifies on the placed database that every flip-flop is a scan
+flip-flop whose scan enable comes from ``scan_en``, that the eight chains
+run unbroken from ``scan_in[i]`` to ``scan_out[i]``, that the core chains
+lie within two flip-flops of each other in length, that chain 7 holds
+exactly the ``ring_clk`` flip-flops, that no chain ends on a first stage,
+and that the chain order file agrees. The scan shift simulation shifts
+patterns through every chain of the placed netlist in CI and of the final
+netlist in ``make signoff``, and watches every macro enable. On run B3
+every chain came out at its length with every bit as shifted in, and no
+memory enable was high at any of 215,616 macro clock edges. Equivalence is
+proved with ``scan_en`` and ``test_mode`` at 0.
+
+Not provided
+~~~~~~~~~~~~
+
+Drogue-SPM has no scan compression and makes no use of the SRAMs'
+built-in self-test, whose inputs the wrappers tie to 0. No ATPG patterns
+exist and no fault coverage has been computed. Capture between the two
+clocks and capture through the SRAMs are not defined.
 
 Floorplan
 ---------

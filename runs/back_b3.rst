@@ -180,7 +180,7 @@ database. Excerpts:
    * - script
      - result
    * - scan shift
-     - 8 chains of 1470 or 1471 flip-flops and one of 114, every bit as
+     - seven chains of 1470 or 1471 flip-flops and one of 114, every bit as
        shifted in; no SRAM enable while ``scan_en`` was high over 215,616
        macro clock edges
    * - four-state simulation
