@@ -51,7 +51,7 @@ signoff: final
 	$(call SIGNOFF_STEP,scan shift on the final layout,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb)
 	$(call SIGNOFF_STEP,scan shift self-test,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb --self-test)
 	$(call SIGNOFF_STEP,four-state simulation of RTL and final netlist,scripts/xcheck/run_xcheck.sh --rtl --netlist $(FINAL_RESULTS)/6_final.v --strict --self-test)
-	$(call SIGNOFF_STEP,TopMetal2 spacing,$(MAKE) --no-print-directory tm2-check tm2-self-test TM2_LAYOUT=$(FINAL_RESULTS)/6_final.gds)
+	$(call SIGNOFF_STEP,TopMetal2 spacing and width,$(MAKE) --no-print-directory tm2-check tm2-self-test TM2_LAYOUT=$(FINAL_RESULTS)/6_final.gds)
 	$(call SIGNOFF_STEP,IR and current density,$(MAKE) --no-print-directory ir-report ir-report-test IR_ODB=$(FINAL_RESULTS)/6_final.odb)
 	$(call SIGNOFF_STEP,layout report,$(MAKE) --no-print-directory layout-report layout-report-self-test LAYOUT_RESULTS=$(FINAL_RESULTS))
 	cat $(SIGNOFF_STEPS)
