@@ -162,15 +162,19 @@ proc eco_round { label repairs } {
   puts "ECO $label: [dict size $moved] instances new, moved or resized, $touched nets to route again"
 
   global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$label.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-  detailed_route {*}$route_args
 
-  # The new wires can break the antenna rule where they reach new cells,
-  # such as hold buffers behind an input port, which the diodes of global
-  # routing never saw.
-  if { [repair_antennas -iterations 5 -ratio_margin 30] } {
+  # a round that changed nothing keeps its wires as they are
+  if { $touched > 0 } {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$label.rpt \
+      -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
     detailed_route {*}$route_args
+
+    # The new wires can break the antenna rule where they reach new cells,
+    # such as hold buffers behind an input port, which the diodes of global
+    # routing never saw.
+    if { [repair_antennas -iterations 5 -ratio_margin 30] } {
+      detailed_route {*}$route_args
+    }
   }
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
@@ -223,9 +227,7 @@ eco_round first {
 
 # second round on the wires of the first: the first round's new nets were
 # timed on estimates, so setup and hold are repaired once more on
-# extracted parasitics. Slew, capacitance and fanout are repaired last, after
-# the last timing change, since run B3 ended with two flip-flop outputs over
-# their capacitance limit after a round that repaired timing only.
+# extracted parasitics
 orfs_write_db $::env(OBJECTS_DIR)/eco_first.odb
 eco_extract $::env(OBJECTS_DIR)/eco_first.odb first
 eco_report "after the first round"
@@ -234,6 +236,18 @@ eco_round second {
   repair_timing -setup -verbose
   unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# third round: slew, capacitance and fanout after the last timing change,
+# on the wires of the second. Run B3 ended with two flip-flop outputs over
+# their capacitance limit after a round that repaired timing only. The
+# repair needs a round of its own, because in the second round's session
+# the hold buffers' nets have no global route yet, which stops
+# repair_design (RSZ-0074, run P10).
+orfs_write_db $::env(OBJECTS_DIR)/eco_second.odb
+eco_extract $::env(OBJECTS_DIR)/eco_second.odb second
+eco_report "after the second round"
+eco_round third {
   set_dont_use $::weak_cells
   set diodes [eco_diodes_off]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
