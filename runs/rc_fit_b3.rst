@@ -259,8 +259,38 @@ way to B3's fast-corner SPEF (``*C_UNIT 0.88 PF``), so that neither corner
 sees the other's capacitance. Placement estimates keep the platform's wire
 resistance with the fitted capacitance of each corner, because of the
 placement column above. The electrical repairs before routing take a 10%
-slew and capacitance margin (``SLEW_MARGIN``, ``CAP_MARGIN``). Run P10 is
-the first run with these settings.
+slew and capacitance margin (``SLEW_MARGIN``, ``CAP_MARGIN``).
+
+Runs B4 and P10 placed, routed and extracted the same RTL on the frozen
+outline, B4 with the platform's values and P10 with these. The ECO stage
+extracts each routed layout as sign-off does before it repairs::
+
+   B4   ECO before repair, corner slow: setup WNS -0.895 ns, TNS -3.675 ns, hold WNS -0.147 ns, TNS -9.089 ns
+   P10  ECO before repair, corner slow: setup WNS -0.446 ns, TNS -1.011 ns, hold WNS -0.015 ns, TNS -0.028 ns
+
+.. list-table:: Global-route estimate against extraction, slow corner
+   :header-rows: 1
+
+   * - run
+     - WNS at global route, after repair (ns)
+     - WNS extracted before the ECO stage (ns)
+     - gap (ns)
+     - ECO first round: instances changed, nets routed again
+   * - B4, platform values
+     - +0.001
+     - -0.895
+     - 0.90
+     - 433, 885
+   * - P10, fitted values
+     - +0.019
+     - -0.446
+     - 0.47
+     - 43, 104
+
+The fitted values halve the gap and leave the ECO stage a tenth of the
+work. The gap that remains lies on a few paths (``u_regs.rsp_rdata[10]``
+through the register read-back select, -0.068 ns after P10's first ECO
+round), which the ECO stage repairs.
 
 Not covered
 -----------

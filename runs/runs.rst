@@ -145,3 +145,43 @@ cells and macros over the core.
      - not run
      - 1.27
      - 53.2%
+   * - P9
+     - 6599fab
+     - detailed placement on the frozen outline, die 2656 x 1978 um (runs/place_p9.rst); run B4 placed 2eedaff to the same figures
+     - -0.22
+     - -1.87
+     - not judged
+     - not run
+     - not run
+     - 1.28
+     - 49.6%
+   * - C1
+     - 2eedaff
+     - clock tree trial on run B4's placement, leaves of sg13g2_buf_4 (runs/tree_c1.rst)
+     - -0.316
+     - -5.87
+     - -0.022 fast, placement estimates
+     - not run
+     - not run
+     - tree 0.087 (0.142 stock)
+     - 
+   * - B4
+     - 2eedaff
+     - routed; stopped in the second ECO round to free the machine for B5, superseded by P10 (platform RC, before the ECO stage -0.895 ns extracted, -0.354 ns after its first round)
+     - -0.354
+     - -0.354
+     - +0.059 slow, +0.048 fast after the first ECO round
+     - 0
+     - router's, not read
+     - not read
+     - 
+   * - P10
+     - a02712b less the tree setting
+     - routed with the fitted layer RC and repair margins; before the ECO stage -0.446 ns extracted (B4 -0.895 ns), -0.068 ns after its first round; its second round stopped on RSZ-0074 (fixed in bebdb28)
+     - -0.068
+     - -0.068
+     - +0.038 slow, +0.053 fast after the first ECO round
+     - 0
+     - router's, not read
+     - not read
+     - 
