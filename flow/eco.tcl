@@ -107,7 +107,11 @@ proc eco_round { label repairs } {
 
   set insts_before [eco_snapshot]
   set nets_before [eco_net_pins]
-  uplevel #0 $repairs
+  # A repair that stops is reported and the round goes on to route what it
+  # changed, since sign-off judges the result.
+  if { [catch { uplevel #0 $repairs } message] } {
+    puts "ECO $label: repair stopped: $message"
+  }
 
   # Only new and resized cells move: the rest are locked for legalization.
   set_placement_padding -global -left 0 -right 0
@@ -182,6 +186,10 @@ proc eco_round { label repairs } {
   flow_check_supply_pins
 }
 
+# No pin swaps: a swap keeps a net's instances, so the incremental global
+# router keeps its old route to the swapped pin, and a later repair of that
+# net stops (RSZ-0074 in runs P10 and B5).
+
 # Antenna diodes are taken off their nets while slew and capacitance are
 # repaired, because the resizer counts them as fanout. In a first trial it
 # split the four nets that they took over the fanout limit of 8 with
@@ -218,11 +226,14 @@ set ::delay_cells [get_lib_cells sg13g2_dlygate*]
 eco_round first {
   set_dont_use $::weak_cells
   set diodes [eco_diodes_off]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  set stopped [catch { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose } message]
   eco_diodes_on $diodes
-  repair_timing -setup -verbose
+  if { $stopped } {
+    error $message
+  }
+  repair_timing -setup -skip_pin_swap -verbose
   unset_dont_use $::delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
 }
 
 # second round on the wires of the first: the first round's new nets were
@@ -233,25 +244,27 @@ eco_extract $::env(OBJECTS_DIR)/eco_first.odb first
 eco_report "after the first round"
 eco_round second {
   set_dont_use $::weak_cells
-  repair_timing -setup -verbose
+  repair_timing -setup -skip_pin_swap -verbose
   unset_dont_use $::delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
 }
 
 # third round: slew, capacitance and fanout after the last timing change,
 # on the wires of the second. Run B3 ended with two flip-flop outputs over
-# their capacitance limit after a round that repaired timing only. The
-# repair needs a round of its own, because in the second round's session
-# the hold buffers' nets have no global route yet, which stops
-# repair_design (RSZ-0074, run P10).
+# their capacitance limit after a round that repaired timing only. In run
+# P10 the same repair inside the second round stopped on a net whose pins
+# that round's timing repair had just swapped (RSZ-0074).
 orfs_write_db $::env(OBJECTS_DIR)/eco_second.odb
 eco_extract $::env(OBJECTS_DIR)/eco_second.odb second
 eco_report "after the second round"
 eco_round third {
   set_dont_use $::weak_cells
   set diodes [eco_diodes_off]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  set stopped [catch { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose } message]
   eco_diodes_on $diodes
+  if { $stopped } {
+    error $message
+  }
   unset_dont_use $::weak_cells
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
