@@ -6,15 +6,13 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
-# Left to itself the tree builder took sg13g2_buf_16 for every buffer, the
-# leaves too (run B3: 0.124 mm2 of tree). Leaves of 8 sinks take
-# sg13g2_buf_4: in trial C1, on the placement of run B4, that gave 0.087 mm2 of tree
-# against 0.142, 1.27 ns of skew against 1.45, the same setup and hold,
-# and clock-pin slews under 65 ps for 99% of the sinks at typical. CTS_ARGS
-# replaces the flow's own arguments, so they are repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
+# Left to itself the tree builder takes sg13g2_buf_16 for every buffer, the
+# leaves too. Leaves of sg13g2_buf_4 (trial C1) cut the tree from 0.142 to
+# 0.087 mm2 at the same timing before routing, but the routed run B5 built
+# with them put an FFT stage-4 path whose cells straddle u_avg0 at -0.93 ns,
+# on a net detoured round the macro, which the ECO stage cannot buffer. The
+# closing run keeps the stock tree, whose routing of the same placement
+# (run P10) left that path at +0.95 ns.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

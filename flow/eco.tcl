@@ -2,9 +2,22 @@
 # stage: it reads the routed block that the stage loaded, repairs hold,
 # slew, capacitance and fanout on parasitics extracted from the routed
 # wires, routes the changed nets again and writes 6_1_fill.odb, which the
-# final report, the GDS and sign-off then read.
+# final report, the GDS and sign-off then read. The first round runs in the
+# stage's own session; each later one runs in a session of its own
+# (ECO_ROUND set), which reads the database that the round before wrote.
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/layers.tcl
+
+if { [info exists ::env(ECO_ROUND)] } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO_ROUND_IN)
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+}
 
 set block [ord::get_db_block]
 
@@ -61,13 +74,6 @@ proc eco_report { label } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [eco_fanout_violations]]
 }
-
-eco_extract $::env(RESULTS_DIR)/5_route.odb before
-eco_report "before repair"
-report_check_types -max_slew -max_capacitance -violators \
-  > $::env(REPORTS_DIR)/eco_electrical_before.rpt
-report_checks -path_delay min -group_path_count 20 -format end \
-  > $::env(REPORTS_DIR)/eco_hold_before.rpt
 
 # what the repair may touch
 # Every instance and its master and place are recorded, and each net's
@@ -167,8 +173,10 @@ proc eco_round { label repairs } {
 
   global_route -end_incremental
 
-  # a round that changed nothing keeps its wires as they are
-  if { $touched > 0 } {
+  # A round that changed nothing keeps its wires as they are, unless it
+  # took diodes off their nets: in run B5 such a round left the extracted
+  # load of SRAM address nets 11 fF short until the router ran again.
+  if { $touched > 0 || [info exists ::eco_diodes_toggled] } {
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$label.rpt \
       -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
     detailed_route {*}$route_args
@@ -197,6 +205,7 @@ proc eco_round { label repairs } {
 # then drove 0.24 pF of routed wire at 1.3 to 1.9 ns. Delay cells and the
 # weakest buffers serve the hold repair only.
 proc eco_diodes_off { } {
+  set ::eco_diodes_toggled 1
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } {
@@ -222,50 +231,90 @@ proc eco_diodes_on { diodes } {
 set ::weak_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_dlygate*}]
 set ::delay_cells [get_lib_cells sg13g2_dlygate*]
 
-# first round: electrical limits, then setup, then hold with the margin
-eco_round first {
+proc eco_repair_electrical { } {
   set_dont_use $::weak_cells
   set diodes [eco_diodes_off]
   set stopped [catch { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose } message]
   eco_diodes_on $diodes
-  if { $stopped } {
-    error $message
-  }
-  repair_timing -setup -skip_pin_swap -verbose
-  unset_dont_use $::delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
-}
-
-# second round on the wires of the first: the first round's new nets were
-# timed on estimates, so setup and hold are repaired once more on
-# extracted parasitics
-orfs_write_db $::env(OBJECTS_DIR)/eco_first.odb
-eco_extract $::env(OBJECTS_DIR)/eco_first.odb first
-eco_report "after the first round"
-eco_round second {
-  set_dont_use $::weak_cells
-  repair_timing -setup -skip_pin_swap -verbose
-  unset_dont_use $::delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
-}
-
-# third round: slew, capacitance and fanout after the last timing change,
-# on the wires of the second. Run B3 ended with two flip-flop outputs over
-# their capacitance limit after a round that repaired timing only. In run
-# P10 the same repair inside the second round stopped on a net whose pins
-# that round's timing repair had just swapped (RSZ-0074).
-orfs_write_db $::env(OBJECTS_DIR)/eco_second.odb
-eco_extract $::env(OBJECTS_DIR)/eco_second.odb second
-eco_report "after the second round"
-eco_round third {
-  set_dont_use $::weak_cells
-  set diodes [eco_diodes_off]
-  set stopped [catch { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose } message]
-  eco_diodes_on $diodes
-  if { $stopped } {
-    error $message
-  }
   unset_dont_use $::weak_cells
+  if { $stopped } {
+    error $message
+  }
+}
+
+proc eco_repair_timing { } {
+  set_dont_use $::weak_cells
+  repair_timing -setup -skip_pin_swap -verbose
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
+  unset_dont_use $::weak_cells
+}
+
+# a later round in a session of its own, whose lines join this log
+proc eco_child { round input output } {
+  set log $::env(LOG_DIR)/eco_round_$round.log
+  exec -ignorestderr env ECO_ROUND=$round ECO_ROUND_IN=$input ECO_ROUND_OUT=$output \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) -log $log $::env(FLOW_DIR)/eco.tcl
+  set stream [open $log r]
+  foreach line [split [read $stream] "\n"] {
+    if { [string match "ECO *" $line] } {
+      puts $line
+    }
+  }
+  close $stream
+}
+
+proc eco_electrical_count { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [eco_fanout_violations] }]
+}
+
+if { ![info exists ::env(ECO_ROUND)] } {
+  eco_extract $::env(RESULTS_DIR)/5_route.odb before
+  eco_report "before repair"
+  report_check_types -max_slew -max_capacitance -violators \
+    > $::env(REPORTS_DIR)/eco_electrical_before.rpt
+  report_checks -path_delay min -group_path_count 20 -format end \
+    > $::env(REPORTS_DIR)/eco_hold_before.rpt
+
+  # first round: electrical limits, then setup, then hold with the margin
+  eco_round first {
+    eco_repair_electrical
+    eco_repair_timing
+  }
+  orfs_write_db $::env(OBJECTS_DIR)/eco_first.odb
+
+  # Second round on the wires of the first, whose new nets were timed on
+  # estimates. Each later round starts from a fresh global route: in one
+  # session, the second round's repairs stopped on nets whose global routes
+  # no longer reached all their pins (RSZ-0074, runs P10 and B5).
+  eco_child second $::env(OBJECTS_DIR)/eco_first.odb $::env(OBJECTS_DIR)/eco_second.odb
+
+  # Third round: slew, capacitance and fanout after the last timing change,
+  # on the wires of the second. Run B3 ended with two flip-flop outputs over
+  # their capacitance limit after a round that repaired timing only.
+  eco_child third $::env(OBJECTS_DIR)/eco_second.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+set round $::env(ECO_ROUND)
+set previous [dict get {second first third second} $round]
+eco_extract $::env(ECO_ROUND_IN) $previous
+eco_report "after the $previous round"
+
+if { $round eq "second" } {
+  eco_round second {
+    eco_repair_timing
+  }
+  orfs_write_db $::env(ECO_ROUND_OUT)
+  return
+}
+
+if { [eco_electrical_count] > 0 } {
+  eco_round third {
+    eco_repair_electrical
+  }
+} else {
+  puts "ECO third: no slew, capacitance or fanout violation, nothing to repair"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -281,8 +330,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-eco_extract $::env(RESULTS_DIR)/6_1_fill.odb after
+orfs_write_db $::env(ECO_ROUND_OUT)
+eco_extract $::env(ECO_ROUND_OUT) after
 eco_report "after repair"
 report_check_types -max_slew -max_capacitance -violators \
   > $::env(REPORTS_DIR)/eco_electrical_after.rpt
