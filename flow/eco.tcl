@@ -268,7 +268,7 @@ proc eco_electrical_count { } {
   return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [eco_fanout_violations] }]
 }
 
-if { ![info exists ::env(ECO_ROUND)] } {
+proc eco_run_first { } {
   eco_extract $::env(RESULTS_DIR)/5_route.odb before
   eco_report "before repair"
   report_check_types -max_slew -max_capacitance -violators \
@@ -293,47 +293,52 @@ if { ![info exists ::env(ECO_ROUND)] } {
   # on the wires of the second. Run B3 ended with two flip-flop outputs over
   # their capacitance limit after a round that repaired timing only.
   eco_child third $::env(OBJECTS_DIR)/eco_second.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  return
 }
 
-set round $::env(ECO_ROUND)
-set previous [dict get {second first third second} $round]
-eco_extract $::env(ECO_ROUND_IN) $previous
-eco_report "after the $previous round"
-
-if { $round eq "second" } {
+proc eco_run_second { } {
+  eco_extract $::env(ECO_ROUND_IN) first
+  eco_report "after the first round"
   eco_round second {
     eco_repair_timing
   }
   orfs_write_db $::env(ECO_ROUND_OUT)
-  return
 }
 
-if { [eco_electrical_count] > 0 } {
-  eco_round third {
-    eco_repair_electrical
+proc eco_run_third { } {
+  eco_extract $::env(ECO_ROUND_IN) second
+  eco_report "after the second round"
+  if { [eco_electrical_count] > 0 } {
+    eco_round third {
+      eco_repair_electrical
+    }
+  } else {
+    puts "ECO third: no slew, capacitance or fanout violation, nothing to repair"
   }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # port names
+  # A net that keeps a port's name after a buffer has taken that port over
+  # is written into the netlist as the port itself, which reads as a loop
+  # through the buffer and two drivers on the port. Such a net is renamed.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [[ord::get_db_block] findNet [$bterm getName]]
+    if { $net ne "NULL" && [$bterm getNet] ne $net } {
+      puts "ECO: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+      $net rename "[$bterm getName]_inner"
+    }
+  }
+
+  orfs_write_db $::env(ECO_ROUND_OUT)
+  eco_extract $::env(ECO_ROUND_OUT) after
+  eco_report "after repair"
+  report_check_types -max_slew -max_capacitance -violators \
+    > $::env(REPORTS_DIR)/eco_electrical_after.rpt
+  report_checks -path_delay min -group_path_count 20 -format end \
+    > $::env(REPORTS_DIR)/eco_hold_after.rpt
+}
+
+if { [info exists ::env(ECO_ROUND)] } {
+  eco_run_$::env(ECO_ROUND)
 } else {
-  puts "ECO third: no slew, capacitance or fanout violation, nothing to repair"
+  eco_run_first
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# port names
-# A net that keeps a port's name after a buffer has taken that port over
-# is written into the netlist as the port itself, which reads as a loop
-# through the buffer and two drivers on the port. Such a net is renamed.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [[ord::get_db_block] findNet [$bterm getName]]
-  if { $net ne "NULL" && [$bterm getNet] ne $net } {
-    puts "ECO: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
-    $net rename "[$bterm getName]_inner"
-  }
-}
-
-orfs_write_db $::env(ECO_ROUND_OUT)
-eco_extract $::env(ECO_ROUND_OUT) after
-eco_report "after repair"
-report_check_types -max_slew -max_capacitance -violators \
-  > $::env(REPORTS_DIR)/eco_electrical_after.rpt
-report_checks -path_delay min -group_path_count 20 -format end \
-  > $::env(REPORTS_DIR)/eco_hold_after.rpt

@@ -185,3 +185,13 @@ cells and macros over the core.
      - router's, not read
      - not read
      - 
+   * - B5
+     - a02712b to routing, d122689 from the ECO stage
+     - GDS and the whole sign-off by make signoff from a clean clone, tree leaves of sg13g2_buf_4 (runs/back_b5.rst); SIGNOFF FAIL, 22 checks passed
+     - -0.750
+     - -0.750
+     - -0.059 slow, -0.017 fast (nets of the 1243 diodes left open)
+     - 0
+     - 0 (main deck); 1243 opens
+     - 1.41
+     - 53.1%
