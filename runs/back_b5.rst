@@ -61,3 +61,23 @@ The capacitance items that run B3 had missed pass, so their pending rows
 are removed. Commit 213433e runs each later ECO round in a session of its
 own, from a fresh global route, always routes again after the diodes have
 been taken off, and keeps the stock tree.
+
+Pictures
+--------
+
+``runs/routed_b5.png`` is the routed layout (``make routed-image``), and
+``runs/congestion_b5.png`` the global-route congestion map of the same run
+(``make congestion-image``, which routes 5_1_grt.odb globally again with the
+flow's layer settings). The router's report of that route::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          363528        149819           41.21%             0 /  0 /  0
+   Metal3          842992        273476           32.44%             0 /  0 /  0
+   Metal4          894584         70616            7.89%             0 /  0 /  0
+   Metal5         1417478         69607            4.91%             0 /  0 /  0
+   TopMetal1         154302           730            0.47%             0 /  0 /  0
+   Total          3672884        564248           15.36%             0 /  0 /  0
+
+The four-state simulation of the final netlist failed (README, section
+What is open); scan shift, the TopMetal2 script, the IR report and the
+layout report passed.
