@@ -195,3 +195,13 @@ cells and macros over the core.
      - 0 (main deck); 1243 opens
      - 1.41
      - 53.1%
+   * - T7
+     - fd646bb, ECO stage only, on a copy of run P10's routed database
+     - ECO stage and GDS (runs/eco_t7.rst)
+     - +0.013
+     - 0
+     - +0.052 slow, +0.053 fast
+     - 0
+     - router's, not read
+     - not read
+     - 
