@@ -205,3 +205,13 @@ cells and macros over the core.
      - router's, not read
      - not read
      - 
+   * - B7
+     - 213433e to routing, fd646bb and 9e9b351 from the ECO stage
+     - GDS and the whole sign-off by make signoff from a clean clone (runs/back_b7.rst); SIGNOFF PASS, 29 checks passed
+     - +0.085
+     - 0
+     - +0.052 slow, +0.052 fast
+     - 0
+     - 0 (main deck)
+     - 1.47
+     - 53.4%
