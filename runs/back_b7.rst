@@ -82,3 +82,14 @@ the workload (15.58 mV at it) and a worst current density of 0.594 of the
 ``runs/routed_b7.png`` is the routed layout and ``runs/congestion_b7.png``
 the global-route congestion map (total overflow 0; Metal2 41.4%, Metal3
 32.3%, Metal4 7.9%, Metal5 5.0%, TopMetal1 0.5% of the capacity used).
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=B7`` in the same clone, after ``make signoff``,
+built and checked every view in 8.6 minutes and ended with ``HANDOFF
+PASS``. The standalone constraints read back to sign-off's worst slacks
+(func, slow: setup +0.085 ns, hold +0.052 ns; ports within 0.0 ps), and
+every self-test refused its broken input. The manifest names run B7,
+commit 9e9b351 with a clean work tree, and the SHA-256 of each view. The
+views are built, not committed.

@@ -51,6 +51,7 @@ Figures are run B7's sign-off unless the row names another run.
 | four-state simulation | RTL passes; the final netlist **fails** with unknown bits on `alm_vector` and `rec_data` from cycle 3837 (below) | B7, `make signoff` |
 | TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | B7; B3 |
 | IR report and layout report | pass; worst drop 19.5 mV on VSS at 1.25 times the workload (15.6 mV at it), worst current density 0.59 of the limit on a Metal1 rail | B7, `make signoff` |
+| hand-off views | `make handoff HANDOFF_RUN=B7`: HANDOFF PASS, each view checked and each self-test refused | B7 |
 | floorplan and scan targets | 22 of 22 items of the layout check | P9, CI placement |
 
 ## What is open
@@ -84,7 +85,8 @@ Figures are run B7's sign-off unless the row names another run.
   broken, and the supply pins are now 30 um wide.
 - The Liberty views carry no OCV derate, so they read up to 0.43 ns more
   setup slack at the block's inputs than the layout does (integration
-  notes). The release run of the hand-off has not been made.
+  notes). The release run (`signoff run --release` and a clean `make
+  signoff` and `make handoff` of a release commit) has not been made.
 
 Each run's record in `runs/` gives the tool's lines, the diagnosis and the
 fix; `runs/runs.rst` is the table of runs.
