@@ -7,7 +7,7 @@ for every bin, logs wideband excess and AGC gains each epoch, and checks the
 correlator bank's 64 C/N0 estimates against them, returning an 8-bit alarm
 vector and a 64-bit record per batch. Configuration rides the chip's register
 ring. It is one flat block, `drogue_spm`, in IHP SG13G2 with a 120 MHz core
-clock, 14 SRAM macros and about 58,000 logic cells (some 88,000 standard
+clock, 14 SRAM macros and about 58,000 logic cells (some 90,000 standard
 cells after routing), on a die of 2656 x 1978 um, built from SystemVerilog
 RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
@@ -68,7 +68,7 @@ Figures are run B7's sign-off unless the row names another run.
   lets it through to the alarm and record; where exactly has not been
   traced. Run B3's netlist, whose residual took the same unknown word for
   such estimates, passed. Masking the capture register's word by a
-  registered valid flag before the subtraction would keep the unknown out
+  registered valid flag before the subtraction should keep the unknown out
   of any netlist; it is not yet in the RTL. `signoff/pending` lists it under
   a key of the project's own.
 - Setup keeps 85 ps, hold 52 ps and clock-pin slew 9 ps of margin. In run
