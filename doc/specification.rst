@@ -659,7 +659,15 @@ batch is on ``ch_data`` (cycle 0), with all 64 back to back. The limit is 73.
      - alarm and record registers, ``alm_valid`` high
 
 Two cycles remain. No stage may be added to this path without taking it from
-that margin. The linear-power conversion and the band sums run beside the
+that margin.
+
+The estimates read the statistics word from a capture register of their own,
+beside the ring's, which loads zero unless the read in flight was issued for
+an estimate. An entry that was never written reads as unknown in the kit's
+SRAM model, and the residual and spread of an identifier not yet seeded are
+computed before the seeded selects drop them; the zero keeps that unknown
+out of the pipeline in the RTL and in every netlist made from it, at no
+extra cycle. The linear-power conversion and the band sums run beside the
 statistics read and need no extra cycle.
 
 Ports

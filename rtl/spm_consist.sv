@@ -374,6 +374,9 @@ module spm_consist
   logic [7:0]  stat_read_addr;
   logic [31:0] stat_rdata;
   logic [31:0] stat_capture;
+  logic        estimate_read;
+  logic        estimate_word;
+  logic [31:0] estimate_capture;
   logic [15:0] stat5_mean;
   logic [31:0] stat6;
   logic [31:0] stat7;
@@ -389,9 +392,13 @@ module spm_consist
     if (!rst_n) begin
       stat_read <= 1'b0;
       stat_read_addr <= '0;
+      estimate_read <= 1'b0;
+      estimate_word <= 1'b0;
     end else begin
       stat_read <= read_needed | ring_issue;
       stat_read_addr <= read_needed ? in_id : mem_addr;
+      estimate_read <= read_needed;
+      estimate_word <= estimate_read;
     end
   end
 
@@ -406,8 +413,15 @@ module spm_consist
     .wr_data(stat6)
   );
 
+  // The ring's capture takes every word. The estimates' capture takes only a
+  // word read for an estimate, which is an entry already written, and zero
+  // otherwise: a word of an entry never written is unknown, and stage 4 works
+  // on the capture for every estimate, seeded or not, before the seeded
+  // selects drop it. With a known zero there, no unknown value enters the
+  // pipeline, in the RTL or in any netlist made from it.
   always_ff @(posedge clk) begin
     stat_capture <= stat_rdata;
+    estimate_capture <= stat_rdata & {32{estimate_word}};
   end
 
   // ring reads, acknowledged when the capture flop holds the word
@@ -714,7 +728,7 @@ module spm_consist
     info4 <= info3;
   end
 
-  assign memory_mean = stat_capture[15:0];
+  assign memory_mean = estimate_capture[15:0];
 
   // One candidate mean per source, each from a register, so the loop
   // through stat5_mean holds only its own update and the final mask.
@@ -753,7 +767,7 @@ module spm_consist
     end else if (match4[2]) begin
       older_mad = stat8[31:16];
     end else begin
-      older_mad = stat_capture[31:16];
+      older_mad = estimate_capture[31:16];
     end
   end
 

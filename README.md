@@ -56,21 +56,16 @@ Figures are run B7's sign-off unless the row names another run.
 
 ## What is open
 
-- The four-state simulation of the final netlist (runs B5 and B7) shows
-  unknown bits on `alm_vector` (bits 4 and 7) and `rec_data` (failure
-  count and alarm bits) from cycle 3837, while their valid outputs are
-  high; the RTL shows none. A probe of run B5's netlist finds
-  `u_consist.error5` unknown only for estimates whose mean comes from the
-  statistics capture while that register still holds the statistics
-  memory's unknown output (cycles 3767 to 3774, neither forwarding select
-  set), which is the case of an identifier not yet seeded. The RTL
-  simulation shows no unknown past that point, and the synthesized logic
-  lets it through to the alarm and record; where exactly has not been
-  traced. Run B3's netlist, whose residual took the same unknown word for
-  such estimates, passed. Masking the capture register's word by a
-  registered valid flag before the subtraction should keep the unknown out
-  of any netlist; it is not yet in the RTL. `signoff/pending` lists it under
-  a key of the project's own.
+- The four-state simulation of the final netlist failed in runs B5 and B7
+  (unknown bits on `alm_vector` and `rec_data` from cycle 3837, with their
+  valid outputs high; the RTL showed none). The statistics capture held the
+  SRAM model's unknown word for identifiers not yet seeded, and the
+  synthesized logic let it through to the alarm and record. The estimates
+  now read a capture register of their own that loads zero unless the read
+  was issued for an estimate (specification, Alarm latency). The synthesized
+  netlist of this RTL passes the four-state simulation, where run B7's
+  synthesized netlist fails it; the final netlist is judged by the next
+  `make signoff`.
 - Setup keeps 85 ps, hold 52 ps and clock-pin slew 9 ps of margin. In run
   B5, built with tree leaves of `sg13g2_buf_4`, an FFT stage-4 path whose
   gates stand on both sides of `u_avg0` was routed round the macro (150 fF
