@@ -170,8 +170,8 @@ carries no signal. The grid is sized in the Drogue-SPM specification
 118.4 mW (98.7 mA a rail at 1.2 V): an estimated static drop of 9.7 mV on
 ``VDD`` and 15.2 mV on ``VSS`` within the 19.2 mV (1.6%) budget, and no
 layer or cut above 70% of its current density limit at 1.25 times that
-current. Run B3 measured 1.20% on ``VSS`` at the workload and 1.50% at 1.25
-times it.
+current. Run R1 (release 1.0) measured 1.29% on ``VSS`` at the workload and
+1.61% at 1.25 times it.
 
 Clocks, resets and budgets
 --------------------------
@@ -270,8 +270,10 @@ sending register may take from its clock edge to the pin when it is clocked
 at the same moment as the block's registers, and an output budget is what
 the receiving register needs on the same terms. The chip's clock tree must
 balance the block's insertion delay against the neighbours' registers to
-keep these budgets. On run B3 the mean insertion at slow was 2.42 ns (skew
-0.33 ns), with every port register within 0.18 ns of the mean. The Liberty
+keep these budgets. On run R1 the mean insertion of ``clk`` at its
+registers was 2.71 ns at slow and 1.20 ns at fast (skew 0.41 ns at slow),
+and the port registers' arrivals spread over 0.29 ns; ``ring_clk`` arrived
+at 1.04 ns at slow. The Liberty
 views of the hand-off include the insertion delay in their arcs.
 
 .. list-table:: Resets
@@ -316,24 +318,24 @@ lockup latch, and no chain ends on the first stage of a synchronizer. The
 order changes with every layout, so test patterns must follow the chain
 order file of the hand-off of the same run.
 
-.. list-table:: Scan chains of run B3
+.. list-table:: Scan chains of run R1
    :header-rows: 1
 
    * - chains
      - clock
      - flops
-   * - 0, 2, 4, 6
+   * - 0, 2, 3, 4, 6
      - ``clk``
-     - 1471 each
-   * - 1, 3, 5
+     - 1476 each
+   * - 1, 5
      - ``clk``
-     - 1470 each
+     - 1475 each
    * - 7
      - ``ring_clk``
      - 114
    * - all
      - 
-     - 10,408
+     - 10,444
 
 Shift runs at 25 MHz on both clocks, which is mode ``shift`` of the
 constraints.
@@ -402,33 +404,33 @@ simulation, which ``make signoff`` runs on the final netlist. It holds
 one, a pseudo-random pattern and its inverse through every chain while the
 functional inputs toggle at random, and watches every macro enable. It is a
 logic simulation without cell delays, and the SRAMs are replaced by models
-that only watch their enables. On run B3 every chain came out at the
+that only watch their enables. On run R1 every chain came out at the
 length of the order file with every bit as shifted in, and no memory enable
-was high at any of 215,616 macro clock edges. Its self-test runs a netlist
+was high at any of 216,336 macro clock edges. Its self-test runs a netlist
 with one chain a flop short and one macro enable driven by a chain flop, and
 must see both.
 
 Power
 -----
 
-The power figures are those of run B3 at the typical corner (1.2 V, 25 C),
+The power figures are those of run R1 at the typical corner (1.2 V, 25 C),
 with the activity of the testbench's workload run (``+test=workload``,
 512.7 us, 61,527 ``clk`` cycles) annotated on every pin of the final
 netlist. The IR analysis scales the currents by 1.25, the project's
 peak-load figure.
 
-.. list-table:: Power of run B3 (mW)
+.. list-table:: Power of run R1 (mW)
    :header-rows: 1
 
    * - group
      - workload
      - 1.25 times
    * - clock
-     - 60.7
-     - 75.9
+     - 62.8
+     - 78.5
    * - sequential
-     - 40.9
-     - 51.1
+     - 41.1
+     - 51.3
    * - combinational
      - 1.4
      - 1.8
@@ -436,32 +438,37 @@ peak-load figure.
      - 15.4
      - 19.3
    * - total
-     - 118.4
-     - 148.0
+     - 120.7
+     - 150.9
 
-Of the total, 98.4 mW is internal power, 20.0 mW switching and 0.02 mW
+Of the total, 100.3 mW is internal power, 20.4 mW switching and 0.02 mW
 leakage. The four FFT delay macros draw 15.3 mW of the macros' share.
 
-.. list-table:: Static IR drop of run B3
+.. list-table:: Static IR drop of run R1
    :header-rows: 1
 
    * - rail
      - at the workload
      - at 1.25 times
    * - ``VDD``
-     - 9.88 mV (0.82%)
-     - 12.35 mV
+     - 10.49 mV (0.87%)
+     - 13.11 mV
    * - ``VSS``
-     - 14.41 mV (1.20%)
-     - 18.01 mV
+     - 15.45 mV (1.29%)
+     - 19.31 mV
    * - limit
      - 19.2 mV (1.6%, the Drogue-SPM specification)
      - 24.0 mV (2%, the project's IR report)
 
-Both worst points lie in the north band, about 1.6 mm from the supply pins.
-At 1.25 times the workload the worst current density is 0.42 of 70% of the
+Both worst points lie in the east part of the north band (x 1914 and
+1951 um), which holds the ingress, the window and FFT stage 0 (the
+Drogue-SPM specification, section Floorplan), about 1.7 mm north of the
+supply pins; beside the supply pins the worst drop
+at 1.25 times the workload is 5.8 mV on ``VDD`` and 11.5 mV on ``VSS``. At
+1.25 times the workload the worst current density is 0.44 of 70% of the
 technology LEF's DC limit, on a ``VDD`` Metal1 rail. The worst strap, a
-``VSS`` TopMetal1 strap at its pin, reaches 0.30, and no via reaches 0.19.
+``VSS`` TopMetal1 strap at its pin, reaches 0.31, and no via reaches 0.19.
+The report's drop map of run R1 is ``runs/ir_drop_r1.png``.
 The analysis is static, with ideal supplies at the ten pins, and gives no
 dynamic drop.
 
@@ -483,31 +490,33 @@ without its Metal5 obstruction, a timing view with one setup arc 0.2 ns
 longer, a chain order without one flop or with a ``clk`` flop listed in
 ``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
 faster, and a manifest of a folder without the GDS. All were refused on run
-B3.
+R1.
 
-The views so far are those of run B3 on the trial die of 2560 by 1910 um,
-with that run's pin positions and its 40 um supply pins. They do not fit the
-frozen outline and must be rebuilt from the first run on it that passes
-``make signoff``.
+The views described here are those of run R1, release 1.0 (commit b64938b),
+on the frozen outline: ``make handoff HANDOFF_RUN=R1`` after that run's
+``make signoff`` ended with ``HANDOFF PASS``.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
      - file
-     - check, and its result on run B3
+     - check, and its result on run R1
    * - layout
      - ``drogue_spm.gds``
-     - Sign-off's DRC (the kit's main deck, 590 rules) and LVS passed. The
-       extra decks were not run, and run B3's 40 um supply pins exceed the
-       30 um that rule Slt.c.TM2 allows without slits.
+     - Sign-off's DRC (the kit's main deck) and LVS passed. The extra decks
+       were not run; the project's TopMetal2 script, which stands in for
+       their slit rule Slt.c.TM2, passed on the 30 um supply pins. The
+       layout has no metal or active fill, and the kit's density rules
+       were not checked: the chip level fills the block's area and checks
+       density.
    * - abstract
      - ``drogue_spm.lef``
      - Read back with the technology LEF and compared pin by pin with the
        layout: size, every pin's direction, use and shapes, five ``VDD``
        and five ``VSS`` shapes on TopMetal2, and an obstruction on every
-       layer that the layout uses. Run B3 gave 252 pins (250 signal) on
-       2560 by 1910 um, with obstructions on Metal1 to TopMetal2.
+       layer that the layout uses. Run R1 gave 252 pins (250 signal) on
+       2656 by 1978 um, with obstructions on Metal1 to TopMetal2.
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
      - Compared port by port with flat timing of the layout without
@@ -520,7 +529,7 @@ frozen outline and must be rebuilt from the first run on it that passes
    * - chain order
      - ``drogue_spm_scan_chains.txt``
      - Traced in the layout database. Every flop's order and clock domain
-       matched the netlist and the order stitched at placement (10,408 flops
+       matched the netlist and the order stitched at placement (10,444 flops
        in the lengths of section Test mode).
    * - parasitics
      - ``drogue_spm_slow.spef``, ``drogue_spm_fast.spef``
@@ -532,8 +541,8 @@ frozen outline and must be rebuilt from the first run on it that passes
        ``slow`` and ``fast``
      - Written by ``write_sdc`` from the project constraints on the layout
        and free of Tcl and helper procedures. Each read back to the same
-       worst and total slacks within 0.5 ps and to the same slack at every
-       port.
+       worst slacks as the project constraints and to the same slack at
+       every port (within 0.0 ps).
    * - IR report
      - ``drogue_spm_ir_report.txt``
      - Copied from the IR report of ``make signoff`` (section Power). The
@@ -546,7 +555,7 @@ frozen outline and must be rebuilt from the first run on it that passes
        SHA-256.
 
 The abstract's obstructions cover every layer from Metal1 to TopMetal2 over
-the whole occupied area (on run B3, x 0 to 2551.35 um at full height), so
+the whole occupied area (on run R1, x 0 to 2645.76 um at full height), so
 the chip level cannot route over the block. The abstract carries no antenna
 data, so antennas at the pins can only be checked on the flat layout.
 
@@ -561,14 +570,17 @@ the slew that its ``sg13g2_buf_4`` gave in the layout. Three differences
 from flat timing remain, and the chip level must allow for them:
 
 * The views carry no OCV derate. Against flat timing with the project's 5%
-  derate, the inputs read up to 0.435 ns more setup slack and 0.286 ns more
-  hold slack at slow, and 0.186 ns and 0.121 ns more at fast. The chip level
-  must add that margin or apply boundary derates of its own.
+  derate, the inputs read up to 0.450 ns more setup slack and 0.319 ns more
+  hold slack at slow, and 0.195 ns and 0.146 ns more at fast (run R1). The
+  chip level must add that margin or apply boundary derates of its own.
+  ``ch_data`` keeps only 0.010 ns of setup slack in flat timing at slow
+  (0.439 ns in the view), so the chip must deliver it within its 4.2 ns
+  budget with no more.
 * Each output keeps only its latest clock-to-output path, so hold at an
-  output reads 0.04 to 0.11 ns later than flat timing without derates at
-  slow (0.03 to 0.07 ns at fast).
+  output reads up to 0.04 ns later than flat timing without derates at
+  slow (up to 0.03 ns at fast).
 * The resets are bounded only by ``set_max_delay``, which the views read
-  with 0.44 to 1.00 ns more slack (section Clocks, resets and budgets).
+  with 0.43 to 0.96 ns more slack (section Clocks, resets and budgets).
 
 The chain order file begins with two comment lines. Each chain then has a
 header line, ``chain N scan_in[N] scan_out[N] length L``, followed by one
@@ -586,7 +598,7 @@ the clock pin of a register of the hand-off netlist, the one nearest the
 mean arrival of its clock at that corner, so each corner has a file of its
 own. The header gives the mode, the corner and the generator.
 
-.. list-table:: Worst slacks with the standalone constraints, run B3 (ns)
+.. list-table:: Worst slacks with the standalone constraints, run R1 (ns)
    :header-rows: 1
 
    * - mode
@@ -595,22 +607,23 @@ own. The header gives the mode, the corner and the generator.
      - hold
    * - ``func``
      - slow
-     - -0.260
-     - +0.003
+     - +0.010
+     - +0.056
    * - ``func``
      - fast
-     - +2.444
-     - +0.001
+     - +2.452
+     - +0.051
    * - ``shift``
      - slow
-     - +3.892
-     - +0.069
+     - +3.767
+     - +0.142
    * - ``shift``
      - fast
-     - +6.733
-     - +0.001
+     - +6.656
+     - +0.051
 
-These are read with the hand-off parasitics. Sign-off, on its own
-extraction of the same layout, read -0.148 ns setup and +0.060 ns hold in
-``func`` at slow, and +2.469 ns and +0.045 ns at fast. The difference has
-not been traced.
+These are read with the hand-off parasitics, the ECO stage's extraction.
+Sign-off, on its own extraction of the same layout, read +0.010 ns setup
+and +0.056 ns hold in ``func`` at slow, and +2.412 ns and +0.054 ns at
+fast. The difference at fast (40 ps of setup, 3 ps of hold) has not been
+traced.

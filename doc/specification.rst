@@ -659,16 +659,18 @@ batch is on ``ch_data`` (cycle 0), with all 64 back to back. The limit is 73.
      - alarm and record registers, ``alm_valid`` high
 
 Two cycles remain. No stage may be added to this path without taking it from
-that margin.
+that margin. The linear-power conversion and the band sums run beside the
+statistics read and need no extra cycle.
 
 The estimates read the statistics word from a capture register of their own,
 beside the ring's, which loads zero unless the read in flight was issued for
 an estimate. An entry that was never written reads as unknown in the kit's
 SRAM model, and the residual and spread of an identifier not yet seeded are
-computed before the seeded selects drop them; the zero keeps that unknown
-out of the pipeline in the RTL and in every netlist made from it, at no
-extra cycle. The linear-power conversion and the band sums run beside the
-statistics read and need no extra cycle.
+computed before the seeded selects drop them. The zero keeps that unknown
+out of the pipeline at no extra cycle, where run B7's netlist, without it,
+let the unknown through to the alarm and record. The four-state simulation
+of this RTL's synthesized netlist and of run R1's final netlist shows no
+unknown output.
 
 Ports
 ~~~~~
@@ -676,7 +678,12 @@ Ports
 Input delays are 3.3 ns for the front end and 4.2 ns for the channel stream
 and the ready inputs, so an input path has 4.2 to 5.1 ns less the setup
 uncertainty before its first register. Every input goes into a register with
-at most a gate in front of it. Outputs come straight from registers, which
+at most a gate in front of it, except the upper nibble of the identifier,
+``ch_data[23:20]``: it picks the consistency unit's seeded-flag group, which
+is registered beside the input register (sixteen 16-to-1 selects over the
+256 flags), so each of the four bits drives some 250 select inputs through a
+fanout tree. That path is the block's least setup margin in runs B7 and
+R1. Outputs come straight from registers, which
 leaves ``8.333 - 3.8 - 0.25`` = 4.3 ns of clock-to-output and wire. Ring
 ports have 18 ns of the 40 ns ring period both ways.
 

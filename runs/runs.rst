@@ -215,3 +215,13 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.47
      - 53.4%
+   * - R1
+     - b64938b (release 1.0)
+     - GDS and the whole sign-off by make signoff from a clean clone, every own script passing (runs/back_r1.rst); SIGNOFF PASS, 29 checks passed
+     - +0.010
+     - 0
+     - +0.056 slow, +0.054 fast
+     - 0
+     - 0 (main deck)
+     - 1.47
+     - 53.4%

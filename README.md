@@ -11,77 +11,86 @@ clock, 14 SRAM macros and about 58,000 logic cells (some 90,000 standard
 cells after routing), on a die of 2656 x 1978 um, built from SystemVerilog
 RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout](runs/routed_b7.png)
+[![routed layout of release 1.0, run R1](runs/routed_r1_small.png)](runs/routed_r1.png)
 
-`make signoff` from a clean clone gives **SIGNOFF PASS** on the frozen
-outline: run B7 (`runs/back_b7.rst`), commit 213433e through routing and
-commits fd646bb and 9e9b351 from the ECO stage on, read with the kit's main
-DRC rules. Of the project's own scripts on that layout, the four-state
-simulation of the final netlist fails (below), so the design is **not yet
-signed off**: sign-off asks for SIGNOFF PASS and every own script passing.
+**Release 1.0 is commit b64938b (tag `v1.0`).** `make signoff` from a clean clone of
+that commit, `build/` linked to an empty cache folder, gave **SIGNOFF PASS**
+on the frozen outline, and every one of the project's own scripts passed
+(run R1, `runs/back_r1.rst`); `signoff run signoff/drogue_spm.toml
+--release` on the same build gave **SIGNOFF PASS** under the release bars
+(29 passed, nothing open), and `make handoff HANDOFF_RUN=R1` gave HANDOFF
+PASS. Release 1.0 is signed off. DRC was read with the kit's main rules;
+the extra decks and the density rules were not run (below).
 
 ## Targets and results
 
-Figures are run B7's sign-off unless the row names another run.
+Figures are run R1's sign-off (commit b64938b) unless the row names another
+run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | setup +0.085 ns (func), +3.907 ns (shift) | B7 |
-| hold | met at slow, typical and fast | +0.052 ns slow, +0.082 ns typical, +0.052 ns fast | B7 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | met in both modes (run B3 had two outputs at 308 and 322 fF) | B7 |
-| clock | clock-pin slew at most 150 ps at typical, port registers near the mean arrival | 141 ps; port skew 0.25 ns | B7 |
-| outline | die 2656 x 1978 um, fixed at RTL freeze | 2656 x 1978 um, core 2635.68 x 1954.26 um; 49.6% placed, 53.4% routed (1.472 mm2, 89,920 cells) | B7; P9 |
-| alarm latency | at most 73 cycles | 71 cycles | bench, B7 |
-| spectrum refresh | every 768 cycles | 768 cycles | bench, B7 |
-| static IR drop | 1.6% at the workload, per rail | 1.30% (15.6 mV) at 121.1 mW | B7 |
-| current density | under 70% of the LEF DC limit at 1.25 times the workload | worst 0.59 of that limit on a Metal1 rail (VSS), TopMetal1 0.31 | B7 IR report |
-| power | reported | 121.1 mW at typical (clock 63.4, sequential 40.9, macros 15.4) | B7 |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | setup +0.010 ns (func), +3.767 ns (shift) | R1, b64938b |
+| hold | met at slow, typical and fast | +0.056 ns slow, +0.088 ns typical, +0.054 ns fast | R1, b64938b |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met in both modes | R1, b64938b |
+| clock | clock-pin slew at most 150 ps at typical, port registers near the mean arrival | 114 ps; port skew 0.29 ns | R1, b64938b |
+| outline | die 2656 x 1978 um, fixed at RTL freeze | 2656 x 1978 um, core 2635.68 x 1954.26 um; 53.4% routed (1.473 mm2, 90,086 cells) | R1, b64938b |
+| alarm latency | at most 73 cycles | 71 cycles | bench, R1 |
+| spectrum refresh | every 768 cycles | 768 cycles | bench, R1 |
+| static IR drop | 1.6% at the workload, per rail | 1.29% (15.45 mV) at 120.7 mW | R1, b64938b |
+| current density | under 70% of the LEF DC limit at 1.25 times the workload | worst 0.44 of that limit on a Metal1 rail (VDD), TopMetal1 0.31 | R1 IR report |
+| power | reported | 120.7 mW at typical (clock 62.8, sequential 41.1, macros 15.4) | R1, b64938b |
 
 ## Verification
 
 | check | result | run |
 |---|---|---|
-| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | B7 |
-| coverage | 99.84% of lines, 99.16% of branches | B7 |
-| mutants | 93.3% of the draw, 95% in control logic; survivors 15 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only); 100 is caught by the core reset run | B7; `tb/README.rst` |
-| equivalence, RTL match, structure, crossings | pass | B7 |
-| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | B7 |
-| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals, record | pass | B7 |
-| scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | B7, `make signoff` |
-| four-state simulation | RTL passes; the final netlist **fails** with unknown bits on `alm_vector` and `rec_data` from cycle 3837 (below) | B7, `make signoff` |
-| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | B7; B3 |
-| IR report and layout report | pass; worst drop 19.5 mV on VSS at 1.25 times the workload (15.6 mV at it), worst current density 0.59 of the limit on a Metal1 rail | B7, `make signoff` |
-| hand-off views | `make handoff HANDOFF_RUN=B7`: HANDOFF PASS, each view checked and each self-test refused | B7 |
-| floorplan and scan targets | 22 of 22 items of the layout check | P9, CI placement |
+| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | R1 |
+| coverage | 99.84% of lines, 99.16% of branches | R1 |
+| mutants | 93.3% of the draw, 95% in control logic; survivors 15 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only); 100 is caught by the core reset run | R1; `tb/README.rst` |
+| equivalence, RTL match, structure, crossings | pass | R1 |
+| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R1 |
+| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals, record | pass | R1 |
+| lock | `signoff lock` in the project's folder: LOCK PASS; not applicable in the clean clone, which has no lock to compare | b64938b |
+| scan shift through all eight chains | pass on the final layout (chains of 1475 and 1476 flops, and 114 on `ring_clk`), no SRAM enable during shift; the self-test's broken copy fails | R1, `make signoff` |
+| four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R1, `make signoff`; B7 |
+| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R1; B3 |
+| IR report and layout report | pass; worst drop 19.3 mV on VSS at 1.25 times the workload (15.45 mV at it), worst current density 0.44 of the limit on a Metal1 rail | R1, `make signoff` |
+| hand-off views | `make handoff HANDOFF_RUN=R1`: HANDOFF PASS, each view checked and each self-test refused | R1 |
+| release bars | `signoff run signoff/drogue_spm.toml --release` on run R1's build: SIGNOFF PASS, 29 passed, nothing open | R1 |
+| floorplan and scan targets | 22 of 22 items of the layout check, run on R1's placement | R1 |
 
 ## What is open
 
-- The four-state simulation of the final netlist failed in runs B5 and B7
-  (unknown bits on `alm_vector` and `rec_data` from cycle 3837, with their
-  valid outputs high; the RTL showed none). The statistics capture held the
-  SRAM model's unknown word for identifiers not yet seeded, and the
-  synthesized logic let it through to the alarm and record. The estimates
-  now read a capture register of their own that loads zero unless the read
-  was issued for an estimate (specification, Alarm latency). The synthesized
-  netlist of this RTL passes the four-state simulation, where run B7's
-  synthesized netlist fails it; the final netlist is judged by the next
-  `make signoff`.
-- Setup keeps 85 ps, hold 52 ps and clock-pin slew 9 ps of margin. In run
-  B5, built with tree leaves of `sg13g2_buf_4`, an FFT stage-4 path whose
-  gates stand on both sides of `u_avg0` was routed round the macro (150 fF
-  on an `sg13g2_xnor2_1`) and missed by 0.750 ns; the closing run keeps the
-  stock tree, whose routing of the same placement took that net straight.
-  The cells' placement across the macro is not fixed, and the smaller tree
-  of trial C1 (0.087 against 0.142 mm2, 96 against 121 mW) is not in the
+- Setup keeps 10 ps of margin at slow, hold 54 ps and the clock-pin slew
+  36 ps. The setup path runs from the input port `ch_data[20]` into the
+  consistency unit's seeded-flag group register: the four upper identifier
+  bits select the group beside the input register, and each drives some
+  250 select inputs through 1.8 ns of buffers and inverters before a
+  five-gate select (specification, section Ports). The same path set run
+  B7's +0.085 ns, so its slack moves with the placement of its fanout tree.
+  Moving the group select behind the input register would take one of the
+  alarm latency's two spare cycles; it has not been done.
+- In run B5, built with tree leaves of `sg13g2_buf_4`, an FFT stage-4 path
+  whose gates stand on both sides of `u_avg0` was routed round the macro
+  (150 fF on an `sg13g2_xnor2_1`) and missed by 0.750 ns; the released
+  design keeps the stock tree, whose routing took that net straight. The
+  cells' placement across the macro is not fixed, and the smaller tree of
+  trial C1 (0.087 against 0.142 mm2, 96 against 121 mW) is not in the
   design.
 - The DRC extra decks were not run on the final layout, since two of them
-  ran for over two hours without finishing on run B1. The TopMetal2 script
-  stands in for the slit rule Slt.c.TM2, the one extra rule that B1 found
-  broken, and the supply pins are now 30 um wide.
-- The Liberty views carry no OCV derate, so they read up to 0.43 ns more
-  setup slack at the block's inputs than the layout does (integration
-  notes). The release run (`signoff run --release` and a clean `make
-  signoff` and `make handoff` of a release commit) has not been made.
+  ran for over two hours without finishing on run B1; a release of this
+  size leaves them out. The TopMetal2 script stands in for the slit rule
+  Slt.c.TM2, the one extra rule that B1 found broken, and the supply pins
+  are 30 um wide.
+- The layout has no metal or active fill, and the kit's density rules were
+  not checked (sign-off's note on run R1: density was not checked). Fill
+  and the density check are left to the chip level.
+- The Liberty views carry no OCV derate, so they read more setup slack at
+  the block's inputs than the layout does (integration notes, section
+  Hand-off views).
+- The power and IR figures rest on the workload run's average activity,
+  which includes phases below full rate; no sustained full-rate load has
+  been simulated, and the 1.25 factor stands in for the peak.
 
 Each run's record in `runs/` gives the tool's lines, the diagnosis and the
 fix; `runs/runs.rst` is the table of runs.
