@@ -6,7 +6,13 @@ source $::env(FLOW_DIR)/lib.tcl
 # without slits.
 # A VDD pin runs up into the southern VDD strap of TopMetal2. A VSS pin
 # stops 5 um short of it (TM2.bR); its TopMetal1 strap is carried down to
-# the die edge under it and joined through TopVia2 cuts.
+# the die edge under it. Under each VSS pin a TopMetal1 plate 28 um wide
+# runs from the die edge to the top of the southern VSS strap of TopMetal2,
+# joined to the pin by three TopVia2 arrays side by side and to that strap
+# by three more, where the 8 um strap had one array at each: at the
+# sustained load, run R1's VSS drop was 1.78% with the single arrays
+# (Drogue-SPM specification, section Power grid). 28 um stays under the
+# 30 um above which TopMetal1 needs slits.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set top1 [$tech findLayer TopMetal1]
@@ -51,6 +57,20 @@ foreach box [supply_shapes $vdd $top2] {
 }
 set vdd_strap_bottom [$lowest yMin]
 set vdd_strap_top [$lowest yMax]
+
+set lowest ""
+foreach box [supply_shapes [$block findNet VSS] $top2] {
+  if { $lowest eq "" || [$box yMin] < [$lowest yMin] } {
+    set lowest $box
+  }
+}
+set vss_strap_bottom [$lowest yMin]
+set vss_strap_top [$lowest yMax]
+if { $vss_strap_bottom <= $vdd_strap_top } {
+  flow_fail "the southern VSS strap of TopMetal2 does not lie north of the VDD strap"
+}
+set plate_half [flow_dbu 14.0]
+set array_step [flow_dbu 10.0]
 
 set pin_width [flow_dbu 30.0]
 set pin_gap [flow_dbu 5.0]
@@ -101,14 +121,27 @@ foreach pin $pins {
     set half [expr { $strap_width / 2 }]
     odb::dbSBox_create $swire $top1 [expr { $strap - $half }] $ly [expr { $strap + $half }] \
       [expr { $core_ly + [flow_dbu 5.0] }] STRIPE
+    odb::dbSBox_create $swire $top1 [expr { $strap - $plate_half }] $ly \
+      [expr { $strap + $plate_half }] $vss_strap_top STRIPE
     set via [crossing_via $vss]
     set via_box [$via getBBox]
     set via_height [expr { [$via_box yMax] - [$via_box yMin] }]
+    set via_width [expr { [$via_box xMax] - [$via_box xMin] }]
+    if { $array_step + $via_width / 2 > $plate_half || $array_step - $via_width < [flow_dbu 1.0] } {
+      flow_fail "TopVia2 arrays of [expr { $via_width / 1000.0 }] um do not fit three to a plate"
+    }
     set y [expr { $ly + ($uy - $ly) / 2 }]
     if { $uy - $ly < $via_height } {
       flow_fail "VSS pin too short for a TopVia2 array"
     }
-    odb::dbSBox_create $swire $via $strap $y STRIPE
+    set strap_y [expr { ($vss_strap_bottom + $vss_strap_top) / 2 }]
+    foreach dx [list [expr { -$array_step }] 0 $array_step] {
+      odb::dbSBox_create $swire $via [expr { $strap + $dx }] $y STRIPE
+      # the grid's own array at the strap's centre stands already
+      if { $dx != 0 } {
+        odb::dbSBox_create $swire $via [expr { $strap + $dx }] $strap_y STRIPE
+      }
+    }
   }
   set bpin [odb::dbBPin_create [$block findBTerm [$net getName]]]
   odb::dbBox_create $bpin $top2 $lx $ly $ux $uy

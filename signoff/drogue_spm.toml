@@ -116,8 +116,15 @@ reason = "scan flops, chains and the scan outputs' drivers are added by the flow
 [decks]
 extra_rules = false
 
+# Peak power is the sustained workload: the workload run's phase of three
+# bands at full rate, with the bin memories updated every frame and a batch
+# of 64 estimates each epoch, between the two figures that the run prints
+# around it. The configuration, the core reset and the checks read over the
+# ring before and after it are left out.
 [power]
 workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 
 # outline frozen at RTL freeze: 53% utilization of the standard-cell area
 # of the first routed run (run B3) and the macros, at the trial ratio

@@ -389,9 +389,14 @@
     group_begin("workload: spectrum and batches at full rate");
     words_from_file = 1'b1;
     word_gain = 36'h5A0_4B0_3C0;
+    // The sustained load is this phase alone: three bands at full rate, the
+    // bin memories updated every frame and a batch of 64 estimates each
+    // epoch. Its bounds, in ns, give sign-off's power window.
+    $display("FIGURE sustained_from_ns %0d", $rtoi($realtime));
     fork
       begin
         drive_words(WORD_COUNT, 3, 0);
+        $display("FIGURE sustained_to_ns %0d", $rtoi($realtime));
         workload_words_done = 1'b1;
       end
       workload_spectrum();
