@@ -170,8 +170,9 @@ carries no signal. The grid is sized in the Drogue-SPM specification
 118.4 mW (98.7 mA a rail at 1.2 V): an estimated static drop of 9.7 mV on
 ``VDD`` and 15.2 mV on ``VSS`` within the 19.2 mV (1.6%) budget, and no
 layer or cut above 70% of its current density limit at 1.25 times that
-current. Run R1 (release 1.0) measured 1.29% on ``VSS`` at the workload and
-1.61% at 1.25 times it.
+current. At the peak load of the requirements, the sustained phase of the
+workload run (169.3 mW), run R2 (release 1.1) measured 1.42% on ``VSS`` and
+1.77% at 1.25 times it (section Power).
 
 Clocks, resets and budgets
 --------------------------
@@ -413,71 +414,71 @@ must see both.
 Power
 -----
 
-The power figures are those of run R1 at the typical corner (1.2 V, 25 C),
-with the activity of the testbench's workload run (``+test=workload``,
-512.7 us, 61,527 ``clk`` cycles) annotated on every pin of the final
-netlist. The IR analysis scales the currents by 1.25, the project's
-peak-load figure.
+The power figures are those of run R2 (release 1.1) at the typical corner
+(1.2 V, 25 C), with the activity of the testbench's workload run
+(``+test=workload``) annotated on every pin of the final netlist over its
+sustained phase alone: 38.4 us (216,381 to 254,773 ns) of three bands at
+full rate, the bin memories updated every frame and a batch of 64
+estimates each epoch, the requirements' peak load. The whole run, whose
+configuration and checks over the ring dilute it, averages 120.7 mW. The IR
+analysis scales the currents by 1.25.
 
-.. list-table:: Power of run R1 (mW)
+.. list-table:: Power of run R2 at the sustained load (mW)
    :header-rows: 1
 
    * - group
-     - workload
+     - sustained
      - 1.25 times
    * - clock
-     - 62.8
-     - 78.5
+     - 63.0
+     - 78.7
    * - sequential
-     - 41.1
-     - 51.3
+     - 57.9
+     - 72.3
    * - combinational
-     - 1.4
-     - 1.8
+     - 16.5
+     - 20.6
    * - macros
-     - 15.4
-     - 19.3
+     - 32.0
+     - 40.0
    * - total
-     - 120.7
-     - 150.9
+     - 169.3
+     - 211.7
 
-Of the total, 100.3 mW is internal power, 20.4 mW switching and 0.02 mW
-leakage. The four FFT delay macros draw 15.3 mW of the macros' share.
+Of the total, 135.6 mW is internal power, 33.7 mW switching and 0.02 mW
+leakage.
 
-.. list-table:: Static IR drop of run R1
+.. list-table:: Static IR drop of run R2 at the sustained load
    :header-rows: 1
 
    * - rail
-     - at the workload
-     - at 1.25 times
+     - sustained
+     - 1.25 times
    * - ``VDD``
-     - 10.49 mV (0.87%)
-     - 13.11 mV
+     - 14.31 mV (1.19%)
+     - 17.89 mV
    * - ``VSS``
-     - 15.45 mV (1.29%)
-     - 19.31 mV
+     - 17.00 mV (1.42%)
+     - 21.24 mV
    * - limit
      - 19.2 mV (1.6%, the Drogue-SPM specification)
-     - 24.0 mV (2%, the project's IR report)
+     - 24.0 mV (2%, the requirements)
 
 Both worst points lie in the east part of the north band (x 1914 and
 1951 um), which holds the ingress, the window and FFT stage 0 (the
 Drogue-SPM specification, section Floorplan), about 1.7 mm north of the
-supply pins; beside the supply pins the worst drop
-at 1.25 times the workload is 5.8 mV on ``VDD`` and 11.5 mV on ``VSS``. At
-1.25 times the workload the worst current density is 0.44 of 70% of the
-technology LEF's DC limit, on a ``VDD`` Metal1 rail. The worst strap, a
-``VSS`` TopMetal1 strap at its pin, reaches 0.31, and no via reaches 0.19.
-The report's drop map of run R1 is ``runs/ir_drop_r1.png``.
-The analysis is static, with ideal supplies at the ten pins, and gives no
-dynamic drop.
+supply pins; beside the supply pins the worst drop at 1.25 times the load
+is 7.9 mV on ``VDD`` and 10.3 mV on ``VSS``. At 1.25 times the load the
+worst current density is 0.44 of 70% of the technology LEF's DC limit, on
+a ``VDD`` Metal1 rail. The worst strap, a ``VSS`` TopMetal1 strap just
+north of a pin's plate, reaches 0.16, and no via reaches 0.11. The
+report's drop map of run R2 is ``runs/ir_drop_r2.png``. Release 1.0 (run
+R1), without the ``VSS`` pins' TopMetal1 plates, dropped 21.3 mV (1.78%) on
+``VSS`` at the same load.
 
-The activity is the average over the whole workload run, which includes
-configuration over the ring, a core reset and phases below full rate. It is
-not a sustained full-rate load (the bin-average and floor macros, for
-example, are enabled in 2.4% of the run), and the activity comes from a
-simulation without cell delays, so glitch power is left out. No peak power
-has been measured. The 1.25 factor stands in for it.
+The analysis is static, with ideal supplies at the ten pins, and gives no
+dynamic drop. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Hand-off views
 --------------
@@ -489,19 +490,21 @@ copy of its view in a self-test: an abstract with a pin moved by 0.48 um or
 without its Metal5 obstruction, a timing view with one setup arc 0.2 ns
 longer, a chain order without one flop or with a ``clk`` flop listed in
 ``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
-faster, and a manifest of a folder without the GDS. All were refused on run
-R1.
+faster, and a manifest of a folder without the GDS. All were refused on runs
+R1 and R2.
 
-The views described here are those of run R1, release 1.0 (commit b64938b),
-on the frozen outline: ``make handoff HANDOFF_RUN=R1`` after that run's
-``make signoff`` ended with ``HANDOFF PASS``.
+The views described here are those of run R2, release 1.1 (commit
+72cfd19), on the frozen outline: ``make handoff HANDOFF_RUN=R2`` after that
+run's ``make signoff`` ended with ``HANDOFF PASS``. Release 1.0 (run R1,
+commit b64938b) gave the same figures in every check below; its layout
+lacks the ``VSS`` pins' TopMetal1 plates.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
      - file
-     - check, and its result on run R1
+     - check, and its result on run R2
    * - layout
      - ``drogue_spm.gds``
      - Sign-off's DRC (the kit's main deck) and LVS passed. The extra decks
@@ -515,7 +518,7 @@ on the frozen outline: ``make handoff HANDOFF_RUN=R1`` after that run's
      - Read back with the technology LEF and compared pin by pin with the
        layout: size, every pin's direction, use and shapes, five ``VDD``
        and five ``VSS`` shapes on TopMetal2, and an obstruction on every
-       layer that the layout uses. Run R1 gave 252 pins (250 signal) on
+       layer that the layout uses. Run R2 gave 252 pins (250 signal) on
        2656 by 1978 um, with obstructions on Metal1 to TopMetal2.
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
@@ -555,7 +558,7 @@ on the frozen outline: ``make handoff HANDOFF_RUN=R1`` after that run's
        SHA-256.
 
 The abstract's obstructions cover every layer from Metal1 to TopMetal2 over
-the whole occupied area (on run R1, x 0 to 2645.76 um at full height), so
+the whole occupied area (on run R2, x 0 to 2645.76 um at full height), so
 the chip level cannot route over the block. The abstract carries no antenna
 data, so antennas at the pins can only be checked on the flat layout.
 
@@ -571,7 +574,7 @@ from flat timing remain, and the chip level must allow for them:
 
 * The views carry no OCV derate. Against flat timing with the project's 5%
   derate, the inputs read up to 0.450 ns more setup slack and 0.319 ns more
-  hold slack at slow, and 0.195 ns and 0.146 ns more at fast (run R1). The
+  hold slack at slow, and 0.195 ns and 0.146 ns more at fast (runs R1 and R2). The
   chip level must add that margin or apply boundary derates of its own.
   ``ch_data`` keeps only 0.010 ns of setup slack in flat timing at slow
   (0.439 ns in the view), so the chip must deliver it within its 4.2 ns
@@ -598,7 +601,7 @@ the clock pin of a register of the hand-off netlist, the one nearest the
 mean arrival of its clock at that corner, so each corner has a file of its
 own. The header gives the mode, the corner and the generator.
 
-.. list-table:: Worst slacks with the standalone constraints, run R1 (ns)
+.. list-table:: Worst slacks with the standalone constraints, run R2 (ns)
    :header-rows: 1
 
    * - mode

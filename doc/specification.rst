@@ -869,10 +869,17 @@ strap of its net. TopMetal2 wider than 30 um in both directions needs slits
 (rule Slt.c, SG13G2 Layout Rules, section 7.3), and the grid has none, so
 no TopMetal2 shape, pins included, may exceed that width. A ``VDD`` pin runs
 up into the southern ``VDD`` strap of TopMetal2. A ``VSS`` pin stops 5 um
-short of that strap and joins its TopMetal1 strap through one TopVia2 array.
+short of that strap; a TopMetal1 plate 28 um wide under it (below the 30 um
+of rule Slt.c.TM1) carries its current under the ``VDD`` strap to the
+southern ``VSS`` strap, with three TopVia2 arrays at the pin and three at
+the strap (section Peak load below).
 
-The grid is sized for the workload power that run B3 measured at the
-typical corner, 118.4 mW, which is 98.7 mA a rail at 1.2 V. The static drop
+The grid was first sized for the workload power that run B3 measured at the
+typical corner, 118.4 mW, which is 98.7 mA a rail at 1.2 V. That figure is
+the average over the whole workload run, configuration and checks over the
+ring included. Peak power, as the requirements define it, is the sustained
+load alone, 169.3 mW (141.1 mA a rail); section Peak load below judges the
+grid at it, and the figures down to that section are at 98.7 mA. The static drop
 must stay within 1.6% (19.2 mV) at that current. At 1.25 times the current
 (123.3 mA), no layer or cut may carry more than 70% of the DC current
 density given in the kit's technology LEF. The figures below are for the
@@ -1008,3 +1015,30 @@ A 30 um pin would carry its share at 1.25 times the workload in 2.8 um of
 width, so five pins a net at 30 um need no change in number or length. Run
 B3 measured a worst share of 0.42 of the limit, on a Metal1 rail, with the
 straps and vias at 0.30 or less.
+
+Peak load
+^^^^^^^^^
+
+The requirements define peak power as the sustained workload: three bands
+at full rate, the bin memories updated every frame and 64 estimates each
+epoch. That is the workload run's full-rate phase, which the bench bounds
+with two figures (``sustained_from_ns``, ``sustained_to_ns``: 216,381 to
+254,773 ns, 38.4 us), and sign-off's power check reads the activity of that
+window alone. On run R1's layout it gives 169.3 mW at the typical corner
+(clock 63.0, sequential 57.9, combinational 16.5, macros 32.0), against
+120.7 mW over the whole run: 141.1 mA a rail. The static drop at that
+current was 14.3 mV (1.19%) on ``VDD`` and 21.3 mV (1.78%) on ``VSS``,
+over the 19.2 mV limit.
+
+Scaled to 141.1 mA, the estimate above gives 13.8 mV on ``VDD`` and
+21.7 mV on ``VSS``, of which 8.3 mV is the ``VSS`` pin's path: its 20-cut
+TopVia2 array (3.1 mV), 33 um of 8 um TopMetal1 (2.4 mV) and the array at
+the southern ``VSS`` strap (2.7 mV), at 28.2 mA a pin. With the 28 um plate
+and three arrays at each end (60 cuts, 0.037 ohm, and 1.2 squares of
+TopMetal1, 0.025 ohm), the path drops 1.0 + 0.7 + 1.0 = 2.7 mV, and the
+``VSS`` estimate falls to 16.1 mV (1.34%); run R2, with the plates,
+measured 17.0 mV (1.42%) on ``VSS`` and 14.3 mV on ``VDD`` at the same
+169.3 mW. At 1.25 times the peak an
+end pin's 44.0 mA (a quarter of the width) gives the plate 1.57 mA/um (0.15
+of the 70% limit) and an array 0.73 mA a cut (0.10), where the single array
+and the 8 um strap would have reached 0.31 and 0.53.

@@ -4,7 +4,10 @@ Run R1: release 1.0, SIGNOFF PASS with every own script passing
 Run R1 ran ``make signoff`` in a clean clone of commit b64938b, with
 ``build/`` linked to an empty cache folder, from 13:23 to 15:37 (2 h 15 min
 on 8 threads: the flow to GDS, sign-off, then the project's own scripts).
-No file was changed or pulled into the clone during the run. The commit
+No file was changed or pulled into the clone during the run. Its power
+check read the whole workload run; judged afterwards at the sustained load
+that the requirements call peak power, its ``VSS`` drop is 1.78%, over the
+1.6% limit (``runs/peak_r1.rst``), which release 1.1 (run R2) fixes. The commit
 differs from run B7's in the consistency unit's statistics capture (the
 estimates read a capture register of their own that loads zero unless the
 read was for an estimate) and in documents. Its settings are run B7's.

@@ -225,3 +225,13 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.47
      - 53.4%
+   * - R2
+     - 72cfd19 (release 1.1)
+     - GDS and the whole sign-off by make signoff from a clean clone, power at the sustained load, VSS pins with TopMetal1 plates, every own script passing (runs/back_r2.rst); SIGNOFF PASS, 29 checks passed; VSS drop 1.42% at 169.3 mW
+     - +0.010
+     - 0
+     - +0.056 slow, +0.054 fast
+     - 0
+     - 0 (main deck)
+     - 1.47
+     - 53.4%
