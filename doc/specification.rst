@@ -678,14 +678,15 @@ Ports
 Input delays are 3.3 ns for the front end and 4.2 ns for the channel stream
 and the ready inputs, so an input path has 4.2 to 5.1 ns less the setup
 uncertainty before its first register. Every input goes into a register with
-at most a gate in front of it, except the upper nibble of the identifier,
-``ch_data[23:20]``: it picks the consistency unit's seeded-flag group, which
-is registered beside the input register (sixteen 16-to-1 selects over the
-256 flags), so each of the four bits drives some 250 select inputs through a
-fanout tree. That path is the block's least setup margin in runs B7 and
-R1. Outputs come straight from registers, which
-leaves ``8.333 - 3.8 - 0.25`` = 4.3 ns of clock-to-output and wire. Ring
-ports have 18 ns of the 40 ns ring period both ways.
+at most a gate in front of it, except the identifier ``ch_data[23:16]``.
+Beside the input register, each of its two nibbles goes through a 4-to-16
+decoder into a one-hot register, so an identifier bit drives its input
+register bit and at most 16 decoder gates. In the next cycle the consistency
+unit selects the seeded flag of the identifier from the 256 flags with these
+two registers. The flags already hold every earlier clear and set at that
+point, so the lookup needs no forwarding. Outputs come straight from
+registers, which leaves ``8.333 - 3.8 - 0.25`` = 4.3 ns of clock-to-output and
+wire. Ring ports have 18 ns of the 40 ns ring period both ways.
 
 Test
 ----

@@ -21,27 +21,31 @@ module spm_consist_seeded (
     end
   end
 
-  // The lookup is split around the input register. A cycle ahead, the
-  // sixteen flags that share the upper nibble of the identifier loaded next
-  // are taken as this edge leaves them (cleared by a clear, and set by a set
-  // of the same identifier), and the lower nibble then picks one. The result
-  // equals flags[id] in every cycle, with half of the select on each side of
-  // the register.
-  logic [3:0]  next_group;
-  logic [15:0] group;
-
-  assign next_group = next_id[7:4];
+  // Both nibbles of the identifier are decoded from the port into one-hot
+  // registers beside the input register, so a port bit drives a decoder and
+  // no select tree. The lookup needs no forwarding, because the flags already
+  // hold the clears and sets of every earlier cycle. The registers read zero
+  // until the first edge after reset, while every flag is still clear.
+  logic [15:0] upper;
+  logic [15:0] lower;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group <= '0;
+      upper <= '0;
+      lower <= '0;
     end else begin
-      for (int k = 0; k < 16; k++) begin
-        group[k] <= ~clear & (flags[{next_group, 4'(k)}] | (set & (id == {next_group, 4'(k)})));
-      end
+      upper <= 16'd1 << next_id[7:4];
+      lower <= 16'd1 << next_id[3:0];
     end
   end
 
-  assign seeded = group[id[3:0]];
+  always_comb begin
+    seeded = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      for (int k = 0; k < 16; k++) begin
+        seeded = seeded | (upper[g] & lower[k] & flags[16 * g + k]);
+      end
+    end
+  end
 
 endmodule
