@@ -861,6 +861,24 @@ runs down the east column (stages 1 and 2 in the delay 1 and 2 channel, stage
 complex multipliers, the squarer and the epoch unit next to the history
 channel.
 
+The delay 3 channel serves ``u_fft.u_stage4`` alone, because the L1 average
+macro below it turns its back to the channel. At 80 um the channel held
+0.038 mm2 at its 60% limit against the stage's 0.045 mm2, and global
+placement put the rest of the stage under the average macro, next to the
+stage that follows (run R2: 403 cells within 150 um above ``u_avg0`` and
+472 below it). The router took those nets round the macro's west end, and
+run B5 failed setup on one of them. The channel is therefore 120 um, which
+holds the stage at the placement density of 50% (0.045 / (0.5 x 0.785 mm) =
+114 um), and the average and floor pair below it stands 40 um lower.
+Placement still sees no macro between two cells that it pulls apart, so
+after global placement and again after legalization the flow moves the
+cells of any FFT stage that lie within 150 um of both long edges of one
+macro, on the side with fewer, past the macro's open end. The layout check
+holds every stage to one side of every macro (item ``fft_stage_sides``). A
+fence for the stage was tried first. Global placement diverged (GPL-0305)
+with a fence that left the macros out of its bounding box, and with one
+that took them in it placed cells inside the macro.
+
 Power grid
 ~~~~~~~~~~
 

@@ -1,5 +1,7 @@
 # A copy of the placed database with one fault, for showing that the
-# layout check fails on it: BAD_IN, BAD_OUT, BAD_FAULT (rotate, or pin)
+# layout check fails on it: BAD_IN, BAD_OUT, BAD_FAULT (rotate, pin or
+# straddle)
+source [file join [file dirname [file normalize [info script]]] lib.tcl]
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
 
@@ -31,6 +33,15 @@ switch $::env(BAD_FAULT) {
     set b [pin_centre "fe_data\[1\]"]
     place_pin -pin_name "fe_data\[0\]" -layer Metal4 -location $b -pin_size {0.30 1.00} -force_to_die_boundary
     place_pin -pin_name "fe_data\[1\]" -layer Metal4 -location $a -pin_size {0.30 1.00} -force_to_die_boundary
+  }
+  straddle {
+    # two cells of FFT stage 1 moved to either side of u_power.u_avg0
+    set macro [$block findInst u_power.u_avg0.u_macro]
+    set box [$macro getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lassign [lrange [dict get [flow_fft_stages] 1] 0 1] upper lower
+    $upper setLocation $x [expr { [$box yMax] + [flow_dbu 20] }]
+    $lower setLocation $x [expr { [$box yMin] - [flow_dbu 20] }]
   }
   default {
     error "unknown fault $::env(BAD_FAULT)"

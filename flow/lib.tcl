@@ -246,3 +246,120 @@ proc flow_net_driver { net } {
   }
   return ""
 }
+
+# Cells of each FFT stage: its registers and the gates in their D cones,
+# back to the nearest register or macro. A net of more than 40 loads (a
+# reset, an enable or a scan tree) ends a cone, so such trees join no stage.
+proc flow_fft_stages { } {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set owner [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_fft\.u_stage([0-9]+)\.} [$inst getName] -> stage] && [flow_is_register $inst] } {
+      dict lappend members $stage $inst
+      lappend front [list $inst $stage]
+    }
+  }
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach entry $front {
+      lassign $entry inst stage
+      set register [flow_is_register $inst]
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] || ($register && [[$iterm getMTerm] getName] ne "D") } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 41 } {
+          continue
+        }
+        set driver [flow_net_driver $net]
+        if { $driver eq "" } {
+          continue
+        }
+        set cell [$driver getInst]
+        if { [[$cell getMaster] isBlock] || [flow_is_register $cell] } {
+          continue
+        }
+        set key [list [$cell getName] $stage]
+        if { [dict exists $owner $key] } {
+          continue
+        }
+        dict set owner $key 1
+        dict lappend members $stage $cell
+        lappend next [list $cell $stage]
+      }
+    }
+    set front $next
+  }
+  return $members
+}
+
+proc flow_is_register { inst } {
+  return [regexp {^sg13g2_(s?df|dll)} [[$inst getMaster] getName]]
+}
+
+# Where an FFT stage has cells within 150 um of both long edges of a macro,
+# the cells on the side with fewer go past the macro's open end, in the
+# order they had, for the detailed placer to legalize. Returns the number
+# of cells moved.
+proc flow_fft_stage_sides { } {
+  set block [ord::get_db_block]
+  lassign [flow_core_box] core_lx core_ly core_ux core_uy
+  set band [flow_dbu 150]
+  set spread [flow_dbu 100]
+  set clearance [flow_dbu 20]
+  set moved 0
+  dict for {stage cells} [flow_fft_stages] {
+    foreach macro [flow_block_insts] {
+      set box [$macro getBBox]
+      set above {}
+      set below {}
+      set near_above 0
+      set near_below 0
+      foreach cell $cells {
+        lassign [$cell getLocation] x y
+        if { $x < [$box xMin] || $x > [$box xMax] } {
+          continue
+        }
+        if { $y >= [$box yMax] } {
+          lappend above $cell
+          if { $y < [$box yMax] + $band } {
+            incr near_above
+          }
+        } elseif { $y <= [$box yMin] } {
+          lappend below $cell
+          if { $y > [$box yMin] - $band } {
+            incr near_below
+          }
+        }
+      }
+      if { $near_above == 0 || $near_below == 0 } {
+        continue
+      }
+      set side [expr { $near_above < $near_below ? $above : $below }]
+      set span [expr { double([$box xMax] - [$box xMin]) }]
+      if { $core_ux - [$box xMax] < [flow_dbu 10] } {
+        set open west
+      } elseif { [$box xMin] - $core_lx < [flow_dbu 10] } {
+        set open east
+      } else {
+        set open nearer
+      }
+      foreach cell $side {
+        lassign [$cell getLocation] x y
+        set west [expr { $open eq "west" || ($open eq "nearer" && $x - [$box xMin] < [$box xMax] - $x) }]
+        if { $west } {
+          set x [expr { [$box xMin] - $clearance - round(($x - [$box xMin]) / $span * $spread) }]
+        } else {
+          set x [expr { [$box xMax] + $clearance + round(([$box xMax] - $x) / $span * $spread) }]
+        }
+        $cell setLocation $x $y
+        incr moved
+      }
+      puts "FFT stage $stage: [llength $side] cells moved past the open end of [$macro getName] ($near_above within 150 um above it, $near_below below)"
+    }
+  }
+  return $moved
+}

@@ -1,7 +1,9 @@
 # Macro floorplan. Every macro has its pins on the bottom edge, so only R0
 # (pins down) and MX (pins up) are used. Two macros whose pin edges face
 # each other share an 80 um channel of rows; backs stand 20 um apart. The
-# top macro of each column turns its pins up into the north band.
+# top macro of each column turns its pins up into the north band. A fourth
+# field widens the channel above a macro: FFT stage 4 has the channel below
+# u_delay3 to itself, and needs 120 um of it at the placement density.
 
 # sourced inside the flow's procedures, so these tables are declared global
 global macro_band_height macro_channel macro_back macro_window_lift
@@ -28,7 +30,7 @@ set macro_plan [dict create \
     {u_delay1 2P_256x32 R0}
     {u_delay2 2P_256x32 MX}
     {u_delay3 1P_64x64 R0}
-    {u_avg0 2P_256x32 R0}
+    {u_avg0 2P_256x32 R0 120}
     {u_floor0 2P_256x16 MX}
   } \
   north {
@@ -40,7 +42,7 @@ set macro_plan [dict create \
 set macro_expected [dict create \
   u_stats 387.0 u_hist0 598.3 u_hist1 869.6 u_avg2 1026.6 u_floor2 1243.6 \
   u_avg1 1400.6 u_floor1 1617.5 u_delay0 469.8 u_delay1 626.7 u_delay2 843.7 \
-  u_delay3 928.1 u_avg0 1165.0 u_floor0 1382.0 u_ram 240.0]
+  u_delay3 928.1 u_avg0 1205.0 u_floor0 1422.0 u_ram 240.0]
 
 # bottom of the north band, from the core box
 proc macro_band_bottom { } {
@@ -52,17 +54,20 @@ proc macro_band_bottom { } {
 # Gap between two macros stacked in a column: facing pin edges share a
 # channel, backs keep their distance, and a pin edge that faces a back
 # gets its own channel as well.
-proc macro_gap { upper_orient lower_orient } {
+proc macro_gap { upper_orient lower_orient { channel "" } } {
   global macro_channel macro_back
+  if { $channel eq "" } {
+    set channel $macro_channel
+  }
   set upper_faces_down [expr { $upper_orient eq "R0" }]
   set lower_faces_up [expr { $lower_orient eq "MX" }]
   if { $upper_faces_down && $lower_faces_up } {
-    return $macro_channel
+    return $channel
   }
   if { !$upper_faces_down && !$lower_faces_up } {
     return $macro_back
   }
-  return [expr { $macro_channel + $macro_back }]
+  return [expr { $channel + $macro_back }]
 }
 
 # The signal pins sit on Metal2 (vertical tracks on a 0.48 um pitch from
@@ -166,8 +171,9 @@ proc macro_report_plan { } {
 # back gaps where backs do. Each is limited to the x range that both
 # macros cover; for a pin edge above a back gap, to the upper macro.
 proc macro_gaps { } {
-  global macro_plan macro_channel macro_back
+  global macro_plan macro_back
   set gaps {}
+  set back [flow_dbu $macro_back]
   foreach column {west east} {
     set upper ""
     foreach entry [dict get $macro_plan $column] {
@@ -181,17 +187,16 @@ proc macro_gaps { } {
         set ux [expr { min([$a xMax], [$b xMax]) }]
         set top [$a yMin]
         set bottom [$b yMax]
-        set channel [flow_dbu $macro_channel]
         if { $upper_orient eq "R0" && $orient eq "MX" } {
           lappend gaps [list channel $lx $bottom $ux $top]
         } elseif { $upper_orient eq "MX" && $orient eq "R0" } {
           lappend gaps [list back $lx $bottom $ux $top]
         } elseif { $upper_orient eq "R0" } {
-          lappend gaps [list channel [$a xMin] [expr { $top - $channel }] [$a xMax] $top]
-          lappend gaps [list back $lx $bottom $ux [expr { $top - $channel }]]
+          lappend gaps [list channel [$a xMin] [expr { $bottom + $back }] [$a xMax] $top]
+          lappend gaps [list back $lx $bottom $ux [expr { $bottom + $back }]]
         } else {
-          lappend gaps [list back $lx [expr { $bottom + $channel }] $ux $top]
-          lappend gaps [list channel [$b xMin] $bottom [$b xMax] [expr { $bottom + $channel }]]
+          lappend gaps [list back $lx [expr { $top - $back }] $ux $top]
+          lappend gaps [list channel [$b xMin] $bottom [$b xMax] [expr { $top - $back }]]
         }
       }
       set upper [list $inst $orient]

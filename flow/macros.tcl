@@ -9,7 +9,7 @@ set placed {}
 foreach column {west east} {
   set upper ""
   foreach entry [dict get $macro_plan $column] {
-    lassign $entry wrapper size orient
+    lassign $entry wrapper size orient channel
     set inst [flow_find_macro $wrapper $size]
     set master [$inst getMaster]
     set width [$master getWidth]
@@ -19,7 +19,7 @@ foreach column {west east} {
       set top [macro_band_bottom]
     } else {
       lassign $upper upper_inst upper_orient upper_y
-      set gap [macro_gap $upper_orient $orient]
+      set gap [macro_gap $upper_orient $orient $channel]
       set top [expr { $upper_y - [flow_dbu $gap] }]
     }
     set y [expr { $top - $height }]

@@ -3,6 +3,12 @@ source $::env(FLOW_DIR)/lib.tcl
 flow_write_settings place
 flow_check_macros
 
+# FFT stages on both sides of a macro
+# Global placement sees no macro between two cells that it pulls apart,
+# and left part of stage 4 under u_avg0, beside stage 5, on nets that the
+# router then took round the macro's end.
+puts "FFT stage cells moved past a macro's end: [flow_fft_stage_sides]"
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # the stitched scan paths and ports must be constrained as well

@@ -12,6 +12,20 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Legalization can push a cell that global placement left in a back gap
+# across the macro below it, so the FFT stages are held to one side again.
+set moved [flow_fft_stage_sides]
+puts "FFT stage cells moved past a macro's end after legalization: $moved"
+if { $moved > 0 } {
+  detailed_placement
+  set moved [flow_fft_stage_sides]
+  puts "FFT stage cells moved past a macro's end after the second legalization: $moved"
+  if { $moved > 0 } {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
 # buffers from repair and legalization need their supplies
 global_connect
 flow_check_supply_pins

@@ -219,6 +219,41 @@ judge channels {
       $macro_channel_density $in_backs [expr { [llength $over] ? ", over: [join $over {; }]" : "" }]]
 }
 
+# FFT stages: no stage has cells on both sides of one macro, within its x
+# range and 150 um of its edges, since the router takes such nets round the
+# macro's end
+judge fft_stage_sides {
+  set band [flow_dbu 150]
+  set stages [flow_fft_stages]
+  if { [dict size $stages] < 8 } {
+    error "[dict size $stages] FFT stages found, 8 expected"
+  }
+  set faults {}
+  dict for {stage cells} $stages {
+    foreach macro [flow_block_insts] {
+      set box [$macro getBBox]
+      set above 0
+      set below 0
+      foreach cell $cells {
+        lassign [$cell getLocation] x y
+        if { $x < [$box xMin] || $x > [$box xMax] } {
+          continue
+        }
+        if { $y >= [$box yMax] && $y < [$box yMax] + $band } {
+          incr above
+        } elseif { $y <= [$box yMin] && $y > [$box yMin] - $band } {
+          incr below
+        }
+      }
+      if { $above > 0 && $below > 0 } {
+        lappend faults "stage $stage has $above cells above and $below below [$macro getName]"
+      }
+    }
+  }
+  item fft_stage_sides [expr { [llength $faults] == 0 }] \
+    "[dict size $stages] FFT stages, [llength $faults] split by a macro[expr { [llength $faults] ? ": [join $faults {, }]" : "" }]"
+}
+
 # pins
 
 proc pin_box { bterm } {
