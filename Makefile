@@ -18,6 +18,7 @@ include flow/back_targets.mk
 include scripts/layout_report/layout.mk
 include scripts/rc_fit/rc_fit.mk
 include scripts/area_report/area.mk
+include scripts/clock_tree/clock_tree.mk
 include tests/unit/fft/equivalence/equivalence.mk
 
 # test inputs and expectations from the reference model

@@ -487,24 +487,107 @@ Clock tree
 
 The flow builds a tree for each clock with sink clustering. A leaf cluster
 takes at most 8 sinks, because the Liberty's default fanout limit of 8 holds
-on clock nets as well, and the trunk gets a buffer every 100 um. The
-cluster diameter is left to the tree builder, since a fixed 60 um spread
-the flip-flops over 2.44 to 3.24 ns on run B1, against 2.44 to 3.11 ns on
-run B2. Leaves are driven by ``sg13g2_buf_4``, and the tree builder takes
-``sg13g2_buf_4``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` for the levels
-above.
+on clock nets as well, and the tree builder puts a buffer every 100 um along
+the branches above the leaves. The cluster diameter is left to the tree
+builder, since a fixed 60 um spread the flip-flops over 2.44 to 3.24 ns on
+run B1, against 2.44 to 3.11 ns on run B2. The core clock's tree has about
+24 levels from ``clk`` to a flip-flop, most of them repeaters along the
+long branches.
 
-A leaf of 8 flip-flops loads 23 fF of clock pins (2.9 fF each at typical).
-At typical, with 0.1 ns at its input, the output transition of
-``sg13g2_buf_4`` is 23 ps unloaded and rises by about 0.9 ps a fF. It meets
-sign-off's clock-pin slew limit of 150 ps up to about 140 fF, which leaves
-some 115 fF, or 700 um of clock wire at 0.17 fF/um, for the cluster's net.
-A larger leaf buffer gains nothing there and costs area (45.4 um2 for
-``sg13g2_buf_16`` against 14.5 um2). Run B3 was built before the leaf
-buffer was set and took ``sg13g2_buf_16`` throughout: 2,726 buffers in
-0.124 mm2, of them 1,444 leaves for the 9,316 register sinks of ``clk``.
-Leaves of ``sg13g2_buf_4`` take 0.045 mm2 less at that count. No run record
-covers a tree with the smaller leaves yet.
+The buffer of each level is chosen from its load. Loads below are at the
+typical corner (a flip-flop's clock pin takes 3.0 fF, routed clock wire
+0.145 fF/um on run R2), and transitions and delays are the Liberty's for a
+50 ps input transition. The last column is the load at which the buffer's
+output transition reaches 150 ps at the slow corner.
+
+.. list-table:: Clock tree levels of ``clk``
+   :header-rows: 1
+
+   * - level
+     - buffer
+     - load
+     - transition, slow / typical
+     - delay, slow / typical
+     - 150 ps at slow
+   * - root, from the port to the first branch
+     - ``sg13g2_buf_16``
+     - 50 to 140 fF (chains and the first long branches)
+     - 42 to 75 ps / 28 to 49 ps
+     - 116 to 144 ps / 81 to 99 ps
+     - 340 fF
+   * - inner levels
+     - ``sg13g2_buf_8``
+     - 35 to 75 fF: some 200 um of wire (29 fF) and two to six inputs of
+       the level below (8.7 fF for ``sg13g2_buf_8``, 3.9 fF for
+       ``sg13g2_buf_4``)
+     - 49 to 78 ps / 32 to 51 ps
+     - 122 to 146 ps / 84 to 100 ps
+     - 171 fF
+   * - leaves
+     - ``sg13g2_buf_4``
+     - 29 fF on average, 36 fF at most: 5.6 clock pins on average, 8 at
+       most, and some 70 um of wire (12 fF)
+     - 68 to 80 ps / 44 to 52 ps
+     - 160 to 170 ps / 110 to 116 ps
+     - 83 fF
+
+Every level keeps at least twice its load in hand against 150 ps at the
+slow corner. A larger buffer only adds its own power and input load. Run
+R2's tree was built before the levels were set and took ``sg13g2_buf_16``
+throughout. The reading of that tree (run record Clock tree of run R2) gave
+16.5 uW of internal power for a running ``sg13g2_buf_16`` at 120 MHz and
+typical, and the Liberty gives 8.8 uW for ``sg13g2_buf_8`` and 4.3 uW for
+``sg13g2_buf_4`` at the same transition. In R2 the buffers' own inputs
+(49 pF) loaded the tree more than the flip-flops' clock pins (31 pF).
+
+Expected clock-network power at typical over the workload's sustained
+phase follows from these loads and R2's activity. Switching power is
+``C V^2 f a``, with ``V^2 f`` = 1.728e8 V^2/s. Behind the clock gates, 14%
+of the leaves and inner buffers were still for the whole workload, so 0.86
+of them run, and the running ones toggle at 0.82 of a free clock on the
+leaves and 0.78 on the inner levels (R2).
+
+.. list-table:: Expected clock-network power at typical
+   :header-rows: 1
+
+   * - part
+     - cells
+     - internal
+     - switching
+   * - leaves, ``sg13g2_buf_4``
+     - about 1,850
+     - 6.9 mW
+     - 7.6 mW (29 fF a leaf)
+   * - inner levels, ``sg13g2_buf_8``
+     - about 950
+     - 7.2 mW
+     - 5.1 mW (wire 22 pF as in R2, inputs 15.5 pF)
+   * - root, SRAM branch, clock gates and ``ring_clk``
+     - about 190
+     - 1.1 mW
+     - 0.6 mW
+   * - total
+     -
+     - 15.2 mW
+     - 13.3 mW
+
+The plan therefore gives about 28.5 mW, against 63.0 mW for run R2's tree,
+and 0.055 mm2 of tree cells against 0.148 mm2. The tree builder's dummy
+loads, which pad the lighter branches of a level, are left out. Run R2 had
+1,291 of them, 3.9 mW of internal power and 1.6 mW of switching in their
+drivers, and without them the registers' clock arrivals spread no wider
+(trial K3). The IR analysis takes this power at typical and scales it by
+1.25 (section Power grid).
+
+The smaller buffers are slower. On run R2's placement the registers' mean
+clock arrival at slow rose from 3.185 to 3.370 ns with the planned levels
+(trial K3, placement estimates), and the port budgets follow it (see
+below). The insertion delays of the built tree at each corner are given in
+the integration notes (section Clocks).
+
+The clock gates are sinks of the tree ahead of the subtrees that they
+drive. Each gate's subtree is built below its output, so a gate stands
+about 1 ns earlier in the tree than its flip-flops (section Clock gates).
 
 The tree builder hangs a few flip-flops straight on inner nets of the tree,
 whose long wires gave them slews of up to 0.39 ns at typical. The post-tree

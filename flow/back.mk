@@ -6,13 +6,18 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
-# Left to itself the tree builder takes sg13g2_buf_16 for every buffer, the
-# leaves too. Leaves of sg13g2_buf_4 (trial C1) cut the tree from 0.142 to
-# 0.087 mm2 at the same timing before routing, but the routed run B5 built
-# with them put an FFT stage-4 path whose cells straddle u_avg0 at -0.93 ns,
-# on a net detoured round the macro, which the ECO stage cannot buffer. The
-# closing run keeps the stock tree, whose routing of the same placement
-# (run P10) left that path at +0.95 ns.
+# Buffers by level, as the specification's clock tree plan derives them:
+# sg13g2_buf_4 for the leaves (8 sinks, about 36 fF), sg13g2_buf_8 for the
+# inner levels and sg13g2_buf_16 at the root. Left to itself the tree
+# builder took sg13g2_buf_16 for every buffer. Its dummy loads, which pad
+# the lighter branches of a level, are left out: on run R2's placement
+# they cost 4.7 mW and 17,000 um2 and the tree's spread stayed the same
+# without them (trial K3). CTS_ARGS replaces the flow's own arguments, so
+# they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4 \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
