@@ -484,20 +484,24 @@ Hand-off views
 --------------
 
 The views are built by ``make handoff HANDOFF_RUN=NAME`` after ``make
-signoff``, from the final results and the ECO stage's extraction, into
-``build/handoff``. They are not committed. Each check must refuse a broken
+signoff``, from the final results, the ECO stage's extraction and sign-off's
+extraction of the same layout (``HANDOFF_SIGNOFF_SPEF``, by default
+``build/signoff/drogue_spm/parasitics``), into ``build/handoff``
+(``HANDOFF_DIR``). They are not committed. Each check must refuse a broken
 copy of its view in a self-test: an abstract with a pin moved by 0.48 um or
-without its Metal5 obstruction, a timing view with one setup arc 0.2 ns
-longer, a chain order without one flop or with a ``clk`` flop listed in
+without its Metal5 obstruction, a timing view as ``write_timing_model``
+writes it, one with a setup arc 0.2 ns longer and one with a hold arc 2 ps
+shorter, a chain order without one flop or with a ``clk`` flop listed in
 ``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
-faster, and a manifest of a folder without the GDS. All were refused on runs
-R1 and R2.
+faster, and a manifest of a folder without the GDS. All were refused on run
+R2.
 
-The views described here are those of run R2, release 1.1 (commit
-72cfd19), on the frozen outline: ``make handoff HANDOFF_RUN=R2`` after that
-run's ``make signoff`` ended with ``HANDOFF PASS``. Release 1.0 (run R1,
-commit b64938b) gave the same figures in every check below; its layout
-lacks the ``VSS`` pins' TopMetal1 plates.
+The views described here were built from the layout and sign-off results of
+run R2, release 1.1 (commit 72cfd19), on the frozen outline, with the
+derated timing views described below. ``make handoff HANDOFF_RUN=R2`` ended
+with ``HANDOFF PASS`` after 13 minutes. Release 1.0 (run R1, commit
+b64938b) gave the same figures in the abstract, chain order and constraints
+checks. Its layout lacks the ``VSS`` pins' TopMetal1 plates.
 
 .. list-table:: Views
    :header-rows: 1
@@ -522,9 +526,10 @@ lacks the ``VSS`` pins' TopMetal1 plates.
        2656 by 1978 um, with obstructions on Metal1 to TopMetal2.
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
-     - Compared port by port with flat timing of the layout without
-       derates. Every clocked port was within 50 ps at both corners, with
-       output hold allowed up to 150 ps later.
+     - Derived from flat timing of the layout as sign-off times it and
+       compared with that timing port by port (below). On run R2 each
+       clocked port read between 5 and 23 fs less slack than flat timing,
+       at both corners, for setup and for hold.
    * - netlist
      - ``drogue_spm.v``
      - The final netlist with the scan chains. The chain check and the scan
@@ -537,8 +542,8 @@ lacks the ``VSS`` pins' TopMetal1 plates.
    * - parasitics
      - ``drogue_spm_slow.spef``, ``drogue_spm_fast.spef``
      - The ECO stage's extraction, with capacitance at 1.12 and 0.88 times
-       the kit's nominal rules. Every timing session of the checks reads
-       it.
+       the kit's nominal rules. The constraints checks read it. The timing
+       views follow sign-off's extraction.
    * - constraints
      - ``drogue_spm_MODE_CORNER.sdc`` for ``func`` and ``shift`` at
        ``slow`` and ``fast``
@@ -569,21 +574,115 @@ both, and fast is 1.32 V with the cells at -40 C and the SRAMs at -55 C, the
 temperature at which the kit characterizes them. ``VDD`` and ``VSS`` are
 supply pins. The views are written without the constraints' driving cells,
 whose delay the chip level adds with its own drivers, but each input keeps
-the slew that its ``sg13g2_buf_4`` gave in the layout. Three differences
-from flat timing remain, and the chip level must allow for them:
+the slew that its ``sg13g2_buf_4`` gave in the layout.
 
-* The views carry no OCV derate. Against flat timing with the project's 5%
-  derate, the inputs read up to 0.450 ns more setup slack and 0.319 ns more
-  hold slack at slow, and 0.195 ns and 0.146 ns more at fast (runs R1 and R2). The
-  chip level must add that margin or apply boundary derates of its own.
-  ``ch_data`` keeps only 0.010 ns of setup slack in flat timing at slow
-  (0.439 ns in the view), so the chip must deliver it within its 4.2 ns
-  budget with no more.
-* Each output keeps only its latest clock-to-output path, so hold at an
-  output reads up to 0.04 ns later than flat timing without derates at
-  slow (up to 0.03 ns at fast).
-* The resets are bounded only by ``set_max_delay``, which the views read
-  with 0.43 to 0.96 ns more slack (section Clocks, resets and budgets).
+OpenSTA's ``write_timing_model`` does not apply ``set_timing_derate``. It
+moves the constraints' derates aside while it times the block and restores
+them afterwards, and on the layout of run R2 it wrote the same model, byte
+for byte, with the project's derate, with none, and with derates of 0.5 and
+2.0. The views of release 1.1 were written that way and carried no OCV
+derate.
+Each view is therefore derived from flat timing of the layout as sign-off
+times it: sign-off's extraction, the project constraints in ``func`` with
+their 5% derate, and on-chip-variation analysis. The steps are:
+
+#. Flat timing gives each port's setup and hold slack for each transition,
+   with every output loaded with the constraints' 10 fF, and again at 50 fF.
+#. ``write_timing_model`` writes the model from the same extraction, and the
+   model is timed alone in a wrapper with the constraints resolved to
+   numbers. A port delay that counts from a register clock pin takes that
+   pin's derated arrival, late for ``-max`` and early for ``-min``, as flat
+   timing reads it.
+#. Each setup and hold arc is moved by the slack that the model reads beyond
+   flat timing for the same port, transition and clock. ``rst_n`` and
+   ``ring_rst_n`` reach recovery checks of both clocks and take their worse
+   flat slack on both arcs.
+#. Each output has two clock-to-output arcs, the latest for setup and the
+   earliest for hold. The earliest carries ``sdf_cond : "early"``, because
+   OpenSTA keeps only one of two timing groups that differ in their tables
+   alone. Each table is moved at the load that the output drives in the
+   model's session, the constraints' 10 fF and the pin's capacitance, which
+   stands for the net inside the block. Its slope is derated by 1.05 or 0.95
+   like that of the driving cell, and then tilted to grow as flat timing
+   does from 10 to 50 fF, because the model's tables follow the driving
+   cell alone and leave out the wire to the pin.
+#. The insertion delays on ``clk`` and ``ring_clk`` are scaled by 0.95
+   (earliest) and 1.05 (latest).
+
+Each moved value is written 10 fs to the pessimistic side, above the
+timer's single-precision rounding.
+
+The check times each view in the same wrapper and compares it with flat
+timing at every clocked port, that is every port with a timing arc in the
+view or a port delay in the constraints, apart from ``scan_en`` and
+``test_mode``, which case analysis holds. For setup and for hold, at the
+port and for each transition, the view must read no more slack than flat
+timing (within the 1 fs of the slack files) and at most 50 ps less. With the
+outputs at 50 fF it must read no more slack. ``make handoff-timing-check
+HANDOFF_VIEWS=DIR`` runs the same check on the views of an earlier hand-off,
+against the layout of ``HANDOFF_RESULTS``, and writes its tables to
+``HANDOFF_DIR``.
+
+On the views of release 1.1 the check failed at both corners and at both
+loads. Of the 246 clocked ports, 242 read more slack than flat timing, and
+``rec_data[63:60]`` have no path. The largest differences are given below,
+with the port. The resets read up to 0.962 ns more (``rst_n`` at slow). The
+derated views of run R2 read the same differences at 50 fF as at 10 fF.
+
+.. list-table:: Timing views against flat timing, run R2 (view minus flat
+   timing, largest and smallest over the clocked ports)
+   :header-rows: 1
+
+   * - views
+     - corner
+     - setup
+     - hold
+   * - release 1.1
+     - slow
+     - +0.314 ns (``rec_ready``)
+     - +0.260 ns (``scan_out[5]``)
+   * - release 1.1
+     - fast
+     - +0.201 ns (``ring_in_valid``)
+     - +0.095 ns (``ch_data[0]``)
+   * - derated
+     - slow
+     - -5 to -23 fs
+     - -10 to -20 fs
+   * - derated
+     - fast
+     - -8 to -21 fs
+     - -10 to -20 fs
+
+Flat timing in the hand-off matches sign-off's timing of run R2. Its worst
+slacks in ``func`` equal those of sign-off's report to the last digit, setup
++0.009895 ns (``ch_data[20]`` to ``u_consist.u_seeded.group[13]``) and hold
++0.056047 ns at slow, and +2.411589 ns and +0.054191 ns at fast. Each of the
+87 outputs read sign-off's slack within 0.01 ps. Sign-off lists each
+endpoint with its worst path, so an input appears there only where it
+starts that path. No input read more slack than the least that sign-off
+lists for it (within 0.01 ps), and all but one input in setup and up to
+seven in hold read the same slack at each corner.
+
+The chip level must allow for the following:
+
+* Each check arc holds one value, for the input slew that the
+  ``sg13g2_buf_4`` gives in the layout.
+* Between and beyond the two loads the clock-to-output tables follow flat
+  timing closely but not exactly. On run R2 at slow they read up to 1.4 ps
+  more slack than flat timing at 3 and 25 fF, and up to 3.1 ps more at
+  100 fF.
+* The resets are bounded only by ``set_max_delay`` with the clock latency
+  ignored (section Clocks, resets and budgets), so their recovery arcs hold
+  the path and the recovery time without the insertion delay (+0.529 ns at
+  slow, where the model gave -2.081 ns to ``clk``). They are exact with the
+  standalone constraints, and pessimistic by the insertion delay where the
+  chip level times the resets against a propagated clock.
+* The views contain the block's derate. A chip-level derate on the block's
+  instance counts it twice.
+* ``ch_data`` keeps only 0.010 ns of setup slack at slow, in the views as in
+  flat timing, so the chip must deliver it within its 4.2 ns budget with no
+  more.
 
 The chain order file begins with two comment lines. Each chain then has a
 header line, ``chain N scan_in[N] scan_out[N] length L``, followed by one
@@ -629,4 +728,5 @@ These are read with the hand-off parasitics, the ECO stage's extraction.
 Sign-off, on its own extraction of the same layout, read +0.010 ns setup
 and +0.056 ns hold in ``func`` at slow, and +2.412 ns and +0.054 ns at
 fast. The difference at fast (40 ps of setup, 3 ps of hold) has not been
-traced.
+traced. It does not reach the timing views, which follow sign-off's
+extraction.

@@ -55,16 +55,18 @@ back-clean:
 	$(ORFS) clean_cts clean_route clean_finish
 
 # views for chip integration, from the final results and the ECO stage's
-# extraction of each corner; the IR and current-density report comes from
-# make signoff
+# extraction of each corner; the timing views follow sign-off's extraction,
+# and the IR and current-density report comes from make signoff
 FLOW_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/drogue_spm/base
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_OBJECTS ?= $(FLOW_OBJECTS)
+HANDOFF_SIGNOFF_SPEF ?= build/signoff/drogue_spm/parasitics
 HANDOFF_IR_REPORT ?= $(IR_REPORT)
 HANDOFF_RUN ?=
+HANDOFF_VIEWS ?=
 
-.PHONY: handoff routed-image congestion-image
+.PHONY: handoff handoff-timing-check routed-image congestion-image
 
 routed-image:
 	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_WORK)/routed.png IMAGE_VIEW=routed IMAGE_WIDTH=1600 \
@@ -79,4 +81,11 @@ congestion-image:
 # HANDOFF_RUN names the run that made the layout, for the manifest
 handoff:
 	$(PYTHON) scripts/handoff/handoff.py --results $(HANDOFF_RESULTS) --objects $(HANDOFF_OBJECTS) \
-	  --ir-report $(HANDOFF_IR_REPORT) --run "$(HANDOFF_RUN)" --out $(HANDOFF_DIR)
+	  --signoff-parasitics $(HANDOFF_SIGNOFF_SPEF) --ir-report $(HANDOFF_IR_REPORT) --run "$(HANDOFF_RUN)" \
+	  --out $(HANDOFF_DIR)
+
+# the timing views of an earlier hand-off (HANDOFF_VIEWS) against the same
+# layout, with the checks written to HANDOFF_DIR
+handoff-timing-check:
+	$(PYTHON) scripts/handoff/handoff.py --results $(HANDOFF_RESULTS) --signoff-parasitics $(HANDOFF_SIGNOFF_SPEF) \
+	  --check-views "$(HANDOFF_VIEWS)" --out $(HANDOFF_DIR)

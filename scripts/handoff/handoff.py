@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # hand-off views of drogue_spm from a finished run, with their checks
 #
-#   scripts/handoff/handoff.py --results DIR --objects DIR --ir-report FILE --run NAME --out DIR
+#   scripts/handoff/handoff.py --results DIR --objects DIR --signoff-parasitics DIR --ir-report FILE --run NAME --out DIR
+#   scripts/handoff/handoff.py --results DIR --signoff-parasitics DIR --check-views DIR --out DIR
 
 import argparse
 import hashlib
+import math
 import os
 import re
 import shutil
@@ -22,18 +24,24 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 TECH_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
 PROJECT_SDC = ROOT / "constraints" / "drogue_spm.sdc"
 CORNERS = ("slow", "fast")
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 DESIGN = "drogue_spm"
 SESSION_TIMEOUT = 1800
 
-# Slack of a port by its timing view against flat timing of the layout
-# without derates. The view holds one value for each check, taken at one
-# input slew, and sees its clock pin as a lumped load where the layout has a
-# wire, which left up to 45 ps on the layout of run B3. Its clock-to-output is the latest
-# path's, so hold at an output reads later by the spread between the
-# earliest and latest paths to that output.
+# Slack of a port by its timing view against flat timing of the layout as
+# sign-off times it. The view may read up to 50 ps less and never more. The
+# slack files keep six digits, so a view that reads 1 fs more is taken as
+# equal.
 LIBERTY_TOLERANCE = 0.050
-OUTPUT_HOLD_SPREAD = 0.150
+SLACK_DIGIT = 0.000001
+# The views are timed again with every output at 50 fF, five times the
+# constraints' load, where only never more slack than flat timing is asked.
+SECOND_LOAD = 0.050
+# The timer keeps times in single precision, which left a view derated to
+# exactly flat timing up to 4 fs above it at the 23 ns slack of scan_in[7],
+# so each derated arc is written 10 fs to the pessimistic side.
+DERATE_MARGIN = 0.00001
 # write_sdc keeps six digits
 SLACK_TOLERANCE = 0.0005
 SUPPLY_PINS = {"VDD": 5, "VSS": 5}
@@ -82,14 +90,23 @@ def require(path):
 
 # timing session results
 
+def slack_value(text):
+    return None if text == "-" else float(text)
+
+
 def read_timing(path, flat=True):
-    result = {"ports": {}, "references": {}, "slews": {}}
+    result = {"ports": {}, "edges": {}, "arcs": {}, "references": {}, "slews": {}}
     for line in require(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "port" and len(fields) == 5:
             name, direction, setup, hold = fields[1:]
-            result["ports"][name] = (direction, None if setup == "-" else float(setup),
-                                     None if hold == "-" else float(hold))
+            result["ports"][name] = (direction, slack_value(setup), slack_value(hold))
+        elif fields[0] == "edge" and len(fields) == 5:
+            name, edge, setup, hold = fields[1:]
+            result["edges"][name, edge] = (slack_value(setup), slack_value(hold))
+        elif fields[0] == "arc" and len(fields) == 6:
+            name, clock, edge, setup, hold = fields[1:]
+            result["arcs"][name, clock, edge] = (slack_value(setup), slack_value(hold))
         elif fields[0] == "reference" and len(fields) == 4:
             result["references"][fields[1]] = (float(fields[2]), float(fields[3]))
         elif fields[0] == "slew" and len(fields) == 4:
@@ -153,11 +170,11 @@ def write_standalone_sdc(written, mode, corner, target):
 # level adds again, but each input keeps the slew that its driving cell gives
 # in the layout. The clock pins' slew sets the latency inside the block, and
 # a sharp edge in its place made the views' clock 60 ps early.
-def write_view_sdc(standalone, timing, target):
-    commands = sdc_commands(require(standalone).read_text())
+def write_view_sdc(written, timing, target):
+    commands = sdc_commands(require(written).read_text())
     kept = [command for command in commands if not command.startswith("set_driving_cell ")]
     if len(kept) == len(commands):
-        raise Failure(f"{standalone} sets no driving cell to leave out")
+        raise Failure(f"{written} sets no driving cell to leave out")
     slews = read_timing(timing)["slews"]
     if not slews:
         raise Failure(f"{timing} gives no input slews")
@@ -169,9 +186,9 @@ def write_view_sdc(standalone, timing, target):
 
 # The view's own session sees the block from outside, so a port delay that
 # counts from a register clock pin inside becomes a plain number: the pin's
-# arrival at this corner is added to an input delay and taken from an
-# output delay, late for -max and early for -min, as the flat session reads
-# it. Derates are already inside the view.
+# derated arrival at this corner is added to an input delay and taken from
+# an output delay, late for -max and early for -min, as the flat session
+# reads it on either side of a check. Derates are already inside the view.
 def write_view_constraints(written, timing, target):
     references = read_timing(timing)["references"]
     kept = []
@@ -264,7 +281,8 @@ def liberty_cell(path):
             if kind != "timing":
                 continue
             timing = dict(timing_attributes)
-            arcs.setdefault(name, []).append((timing.get("related_pin"), timing.get("timing_type"), tables))
+            arcs.setdefault(name, []).append((timing.get("related_pin"), timing.get("timing_type"),
+                                              timing.get("sdf_cond"), tables))
 
     buses = {}
     for kind, arguments, attributes, inner in cells[0][3]:
@@ -281,6 +299,17 @@ def liberty_cell(path):
     return ports, buses, arcs
 
 
+# linear between the nearest two points, as the timer reads a table, and
+# beyond the ends along the end segments
+def interpolate(index, values, load):
+    if not index or len(index) == 1:
+        return values[0]
+    for k in range(len(index) - 1):
+        if load <= index[k + 1] or k == len(index) - 2:
+            share = (load - index[k]) / (index[k + 1] - index[k])
+            return values[k] + share * (values[k + 1] - values[k])
+
+
 def table_value(tables, names, load):
     found = []
     for name, _, attributes, _ in tables:
@@ -288,15 +317,8 @@ def table_value(tables, names, load):
             continue
         values = dict(attributes)
         numbers = [float(x) for x in ",".join(values["values"]).split(",")]
-        if "index_1" not in values:
-            found.append(numbers[0])
-            continue
-        index = [float(x) for x in ",".join(values["index_1"]).split(",")]
-        for k in range(len(index) - 1):
-            if index[k] <= load <= index[k + 1] or k == len(index) - 2:
-                share = (load - index[k]) / (index[k + 1] - index[k])
-                found.append(numbers[k] + share * (numbers[k + 1] - numbers[k]))
-                break
+        index = [float(x) for x in ",".join(values["index_1"]).split(",")] if "index_1" in values else None
+        found.append(interpolate(index, numbers, load))
     return found
 
 
@@ -321,6 +343,169 @@ def finish_liberty(path):
     Path(path).write_text(text)
 
 
+# derated timing model
+
+def derate_factors(sdc):
+    factors = {}
+    for command in sdc_commands(require(sdc).read_text()):
+        if command.split()[0] != "set_timing_derate":
+            continue
+        match = re.fullmatch(r"set_timing_derate -(early|late) ([0-9.]+)", command)
+        if not match:
+            raise Failure(f"{sdc}: a derate of a form the views do not follow: {command[:100]}")
+        factors[match.group(1)] = float(match.group(2))
+    if set(factors) != {"early", "late"}:
+        raise Failure(f"{sdc} sets no early and late derate")
+    return factors
+
+
+def output_load(sdc):
+    loads = {float(match.group(1)) for command in sdc_commands(require(sdc).read_text())
+             for match in [re.match(r"set_load -pin_load (\S+)", command)] if match}
+    if len(loads) != 1:
+        raise Failure(f"{sdc} sets output loads {sorted(loads)}, not one")
+    return loads.pop()
+
+
+def rounded(value, up):
+    return (math.ceil(value * 1e5) if up else math.floor(value * 1e5)) / 1e5
+
+
+# Each table of a timing group is handed to change(table, index, values),
+# which gives its new values, or None to keep them.
+def rewrite_tables(lines, change):
+    result, table, index = [], None, None
+    for line in lines:
+        opening = re.fullmatch(r"\s*(\w+)\((\w+)\) \{", line)
+        index_line = re.fullmatch(r'\s*index_1\("([^"]*)"\);', line)
+        values_line = re.fullmatch(r'(\s*)values\("([^"]*)"\);', line)
+        if opening:
+            table, index = opening.group(1), None
+        elif table and index_line:
+            index = [float(x) for x in index_line.group(1).split(",")]
+        elif table and values_line:
+            values = [float(x) for x in values_line.group(2).split(",")]
+            new = change(table, index, values)
+            if new is not None:
+                line = f'{values_line.group(1)}values("{",".join(f"{value:.5f}" for value in new)}");'
+            table = None
+        elif table and line.strip() == "}":
+            raise Failure(f"table {table} without values of one row")
+        result.append(line)
+    return result
+
+
+# write_timing_model times the block without the SDC's derates. Each arc of
+# its model is moved by the slack that the model's own session reads beyond
+# flat timing for the same port, transition and clock, so the view reads
+# what flat timing reads. The resets reach the checks of both clocks and
+# take their worst flat slack on both arcs.
+# A clock-to-output table is moved at the load that the output drives in the
+# model's session, the constraints' load and the pin's own capacitance, which
+# stands for the net inside. Its slope is derated as the driving cell is,
+# then tilted to grow as flat timing does up to the second load, because the
+# model's tables leave out the wire to the pin. The earliest copy, for hold,
+# carries sdf_cond "early", because OpenSTA keeps only one of two timing
+# groups that differ in their tables alone.
+# The clock pins' insertion delays are scaled by the derates.
+def derate_liberty(model, reference, reference_sdc, loaded, loaded_sdc, model_timing, check_sdc, target):
+    flat = read_timing(reference)["edges"]
+    flat_loaded = read_timing(loaded)["edges"]
+    timed = read_timing(model_timing, flat=False)["arcs"]
+    factors = derate_factors(reference_sdc)
+    load, second_load = output_load(check_sdc), output_load(loaded_sdc)
+    counts = {"checks": 0, "clock-to-output": 0, "insertion": 0}
+
+    def offset(pin, clock, edge, check):
+        view_slack = timed.get((pin, clock, edge), (None, None))[check]
+        flat_slack = flat.get((pin, edge), (None, None))[check]
+        if view_slack is None or flat_slack is None:
+            raise Failure(f"{model}: {pin} {('setup', 'hold')[check]} {edge} from {clock} has no slack "
+                          f"{'by the model' if view_slack is None else 'in flat timing'}")
+        return view_slack - flat_slack
+
+    def check_arc(pin, clock, check):
+        def change(table, index, values):
+            edge = {"rise_constraint": "rise", "fall_constraint": "fall"}.get(table)
+            if edge is None or index is not None:
+                raise Failure(f"{model}: {pin} has a check table {table} of a kind the derate does not handle")
+            shift = offset(pin, clock, edge, check)
+            return [rounded(value + shift + DERATE_MARGIN, up=True) for value in values]
+        return change
+
+    def output_arc(pin, clock, late):
+        def change(table, index, values):
+            if table in ("rise_transition", "fall_transition"):
+                return None
+            edge = {"cell_rise": "rise", "cell_fall": "fall"}.get(table)
+            if edge is None or index is None:
+                raise Failure(f"{model}: {pin} has a delay table {table} of a kind the derate does not handle")
+            check = 0 if late else 1
+            near, far = load + capacitance[pin], second_load + capacitance[pin]
+            at_near = interpolate(index, values, near)
+            shift = offset(pin, clock, edge, check) + DERATE_MARGIN
+            base = at_near + shift if late else at_near - shift
+            factor = factors["late" if late else "early"]
+            moved = [base + factor * (value - at_near) for value in values]
+
+            near_slack, far_slack = flat[pin, edge][check], flat_loaded.get((pin, edge), (None, None))[check]
+            if far_slack is None:
+                raise Failure(f"{pin} {edge}: no slack in flat timing at {second_load * 1000:.0f} fF")
+            grown = near_slack - far_slack if late else far_slack - near_slack
+            tilt = (grown - interpolate(index, moved, far) + interpolate(index, moved, near)) / (far - near)
+            return [rounded(value + tilt * (point - near), up=late) for point, value in zip(index, moved)]
+        return change
+
+    def derated(pin, group):
+        text = "\n".join(group)
+        kind = re.search(r"timing_type : (\w+);", text)
+        kind = kind.group(1) if kind else None
+        related = re.search(r'related_pin : "([^"]+)";', text)
+        if "sdf_cond" in text or "when :" in text:
+            raise Failure(f"{model}: {pin} has a conditional timing group")
+        if kind in ("setup_rising", "hold_rising") and related:
+            counts["checks"] += 1
+            return rewrite_tables(group, check_arc(pin, related.group(1), 0 if kind == "setup_rising" else 1))
+        if kind == "rising_edge" and related:
+            counts["clock-to-output"] += 1
+            early = rewrite_tables(group, output_arc(pin, related.group(1), late=False))
+            at = next(k for k, line in enumerate(early) if "timing_type : rising_edge;" in line)
+            indent = early[at][:len(early[at]) - len(early[at].lstrip())]
+            early.insert(at + 1, f'{indent}sdf_cond : "early";')
+            return rewrite_tables(group, output_arc(pin, related.group(1), late=True)) + early
+        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            counts["insertion"] += 1
+            latest = kind.startswith("max")
+            factor = factors["late" if latest else "early"]
+            return rewrite_tables(group, lambda table, index, values: [rounded(value * factor, up=latest)
+                                                                       for value in values])
+        raise Failure(f"{model}: timing group {kind} on {pin}, which the derate does not handle")
+
+    lines, pin, group, depth, capacitance = [], None, None, 0, {}
+    for line in require(model).read_text().splitlines():
+        if group is not None:
+            group.append(line)
+            depth += line.count("{") - line.count("}")
+            if depth == 0:
+                lines += derated(pin, group)
+                group = None
+            continue
+        opening = re.fullmatch(r'\s*pin\("([^"]+)"\) \{', line)
+        pin_capacitance = re.fullmatch(r"\s*capacitance : ([0-9.]+);", line)
+        if opening:
+            pin = opening.group(1)
+        elif pin_capacitance and pin:
+            capacitance[pin] = float(pin_capacitance.group(1))
+        if line.strip() == "timing() {":
+            group, depth = [line], 1
+            continue
+        lines.append(line)
+    if group is not None:
+        raise Failure(f"{model}: unclosed timing group on {pin}")
+    Path(target).write_text("\n".join(lines) + "\n")
+    return counts
+
+
 def write_wrapper(view, target):
     ports, buses, _ = liberty_cell(view)
     singles = sorted(name for name in ports if "[" not in name)
@@ -342,53 +527,64 @@ def port_group(name):
     return name.split("[")[0]
 
 
-def compare_liberty(corner, derated_path, plain_path, view_path, written_sdc, view_lib, table_path,
+def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, view_lib, table_path,
                     tolerance=LIBERTY_TOLERANCE):
-    derated = read_timing(derated_path)["ports"]
-    plain = read_timing(plain_path)["ports"]
-    view = read_timing(view_path, flat=False)["ports"]
-    commands = sdc_commands(require(written_sdc).read_text())
+    reference = read_timing(reference_path)
+    view = read_timing(view_path, flat=False)
+    model = read_timing(model_path, flat=False) if model_path else {"ports": {}}
+    commands = sdc_commands(require(check_sdc).read_text())
     clocked, held = set(), set()
     for command in commands:
         if command.startswith(("set_input_delay", "set_output_delay")):
             clocked.update(re.findall(r"get_ports \{([^}]+)\}", command))
         elif command.startswith("set_case_analysis"):
             held.update(re.findall(r"get_ports \{([^}]+)\}", command))
-    loads = {float(match.group(1)) for command in commands
-             for match in [re.match(r"set_load -pin_load (\S+)", command)] if match}
-    if len(loads) != 1:
-        raise Failure(f"{written_sdc} sets output loads {sorted(loads)}, not one")
-    load = loads.pop()
+    load = output_load(check_sdc)
     _, _, arcs = liberty_cell(view_lib)
+    clocked.update(name for name, groups in arcs.items()
+                   if any(kind not in ("min_clock_tree_path", "max_clock_tree_path") for _, kind, _, _ in groups))
 
-    rows, failures, notes = [], [], []
-    for name in sorted(set(plain) | set(view) | set(derated)):
-        if not (name in plain and name in view and name in derated):
-            failures.append(f"{name}: not in every session")
+    def judge(label, flat_slack, view_slack):
+        if flat_slack is None and view_slack is None:
+            return None
+        if flat_slack is None or view_slack is None:
+            return f"{label}: {'no arc in the view' if view_slack is None else 'timed by the view only'}"
+        if (tolerance is None or -tolerance <= view_slack - flat_slack) and view_slack - flat_slack <= SLACK_DIGIT:
+            return None
+        side = "more" if view_slack > flat_slack else "less"
+        return f"{label}: view {view_slack:+.6f} ns, flat {flat_slack:+.6f} ns ({side})"
+
+    flat_ports, view_ports = reference["ports"], view["ports"]
+    rows, failures, notes, spread = [], [], [], {0: [], 1: []}
+    for name in sorted(set(flat_ports) | set(view_ports)):
+        if name not in flat_ports or name not in view_ports:
+            failures.append(f"{name}: not in both sessions")
             continue
-        direction = plain[name][0]
         if name in held:
             continue
+        direction = flat_ports[name][0]
         setup_arcs, hold_arcs = [], []
-        for related, kind, tables in arcs.get(name, []):
-            if kind == "setup_rising":
-                setup_arcs += table_value(tables, ("rise_constraint", "fall_constraint"), load)
-            elif kind == "hold_rising":
-                hold_arcs += table_value(tables, ("rise_constraint", "fall_constraint"), load)
+        for _, kind, condition, tables in arcs.get(name, []):
+            if kind in ("setup_rising", "hold_rising"):
+                target = setup_arcs if kind == "setup_rising" else hold_arcs
+                target += table_value(tables, ("rise_constraint", "fall_constraint"), load)
             elif kind == "rising_edge":
-                setup_arcs += table_value(tables, ("cell_rise", "cell_fall"), load)
-        rows.append((name, direction, derated[name][1:], plain[name][1:], view[name][1:], setup_arcs, hold_arcs))
+                target = hold_arcs if condition == "early" else setup_arcs
+                target += table_value(tables, ("cell_rise", "cell_fall"), load)
+        modelled = model["ports"].get(name, (None, None, None))
+        rows.append((name, direction, flat_ports[name][1:], modelled[1:], view_ports[name][1:], setup_arcs, hold_arcs))
+        found = []
         for check, label in ((0, "setup"), (1, "hold")):
-            flat_slack, view_slack = plain[name][1 + check], view[name][1 + check]
-            if flat_slack is None and view_slack is None:
-                continue
-            if flat_slack is None or view_slack is None:
-                message = f"{name} {label}: {'no arc in the view' if view_slack is None else 'timed by the view only'}"
-            else:
-                high = OUTPUT_HOLD_SPREAD if (direction, label) == ("output", "hold") else tolerance
-                if -tolerance <= view_slack - flat_slack <= high:
-                    continue
-                message = f"{name} {label}: view {view_slack:+.3f} ns, layout without derates {flat_slack:+.3f} ns"
+            flat_slack, view_slack = flat_ports[name][1 + check], view_ports[name][1 + check]
+            found.append(judge(f"{name} {label}", flat_slack, view_slack))
+            if name in clocked and flat_slack is not None and view_slack is not None:
+                spread[check].append(view_slack - flat_slack)
+            for edge in ("rise", "fall"):
+                flat_edge = reference["edges"].get((name, edge), (None, None))[check]
+                view_edge = view["edges"].get((name, edge), (None, None))[check]
+                if view_edge is not None:
+                    found.append(judge(f"{name} {label} {edge}", flat_edge, view_edge))
+        for message in filter(None, found):
             (failures if name in clocked else notes).append(message)
 
     def worst(values):
@@ -397,46 +593,50 @@ def compare_liberty(corner, derated_path, plain_path, view_path, written_sdc, vi
 
     def largest(pairs):
         differences = [view - flat for flat, view in pairs if flat is not None and view is not None]
-        return f"{max(differences, key=abs):+.3f}" if differences else "-"
+        return f"{max(differences):+.3f}" if differences else "-"
 
     groups = {}
     for row in rows:
         groups.setdefault(port_group(row[0]), []).append(row)
-    lines = [f"corner {corner}: worst slack of each port group (ns) in flat timing of the layout with the",
-             "project SDC (layout) and by the view; diff is view minus layout, diff0 the same against",
-             "the layout timed without derates (layout0), as the view is written",
+    lines = [f"corner {corner}, outputs at {load * 1000:.0f} fF: worst slack of each port group (ns) in flat",
+             "timing of the layout as sign-off times it (layout), by the model that write_timing_model",
+             "writes without derates (model) and by the view; each diff is the largest of model or",
+             "view minus layout",
              "",
-             f"{'':<24}  {'setup':<31}  {'hold':<31}",
-             f"{'ports':<15} {'n':>3} {'dir':<4}  {'layout':>7} {'view':>7} {'diff':>7} {'diff0':>7}"
-             f"  {'layout':>7} {'view':>7} {'diff':>7} {'diff0':>7}"]
+             f"{'':<24}  {'setup':<39}  {'hold':<39}",
+             f"{'ports':<15} {'n':>3} {'dir':<4}  {'layout':>7} {'model':>7} {'diff':>7} {'view':>7} {'diff':>7}"
+             f"  {'layout':>7} {'model':>7} {'diff':>7} {'view':>7} {'diff':>7}"]
     for group, members in sorted(groups.items()):
         cells = []
         for check in (0, 1):
-            cells += [worst(r[2][check] for r in members), worst(r[4][check] for r in members),
-                      largest((r[2][check], r[4][check]) for r in members),
-                      largest((r[3][check], r[4][check]) for r in members)]
+            cells += [worst(r[2][check] for r in members), worst(r[3][check] for r in members),
+                      largest((r[2][check], r[3][check]) for r in members),
+                      worst(r[4][check] for r in members),
+                      largest((r[2][check], r[4][check]) for r in members)]
         lines.append(f"{group:<15} {len(members):>3} {members[0][1][:3]:<4}  "
-                     + " ".join(f"{cell:>7}" for cell in cells[:4]) + "  " + " ".join(f"{cell:>7}" for cell in cells[4:]))
-    lines += ["", f"view against the layout without derates, beyond {tolerance * 1000:.0f} ps (output hold "
-              f"{OUTPUT_HOLD_SPREAD * 1000:.0f} ps later) or on one side only:"]
+                     + " ".join(f"{cell:>7}" for cell in cells[:5]) + "  " + " ".join(f"{cell:>7}" for cell in cells[5:]))
+    bound = "" if tolerance is None else f" or over {tolerance * 1000:.0f} ps less"
+    lines += ["", f"view against flat timing, more slack{bound}, by port and by transition, or on one side only:"]
     lines += [f"  {item}" for item in failures] or ["  none"]
-    lines += ["", "the same on ports that only exceptions bound:"]
+    lines += ["", "the same on ports that no arc or port delay binds:"]
     lines += [f"  {item}" for item in notes] or ["  none"]
     lines += ["", f"held by case analysis, not compared: {', '.join(sorted(held)) or 'none'}"]
     lines += ["", "each port:",
-              f"{'port':<18} {'setup':>7} {'layout0':>7} {'view':>7}  {'hold':>7} {'layout0':>7} {'view':>7}  "
-              "setup or clock-to-output arcs / hold arcs (ns)"]
+              f"{'port':<18} {'setup':>7} {'model':>7} {'view':>7}  {'hold':>7} {'model':>7} {'view':>7}  "
+              "setup or latest clock-to-output arcs / hold or earliest clock-to-output arcs (ns)"]
 
     def show(value):
         return "-" if value is None else f"{value:+.3f}"
 
-    for name, _, derated_slacks, plain_slacks, view_slacks, setup_arcs, hold_arcs in rows:
+    for name, _, flat_slacks, model_slacks, view_slacks, setup_arcs, hold_arcs in rows:
         arcs_text = " ".join(f"{a:.3f}" for a in setup_arcs) + " / " + " ".join(f"{a:.3f}" for a in hold_arcs)
-        lines.append(f"{name:<18} " + " ".join(f"{show(v[0]):>7}" for v in (derated_slacks, plain_slacks, view_slacks))
-                     + "  " + " ".join(f"{show(v[1]):>7}" for v in (derated_slacks, plain_slacks, view_slacks))
+        lines.append(f"{name:<18} " + " ".join(f"{show(v[0]):>7}" for v in (flat_slacks, model_slacks, view_slacks))
+                     + "  " + " ".join(f"{show(v[1]):>7}" for v in (flat_slacks, model_slacks, view_slacks))
                      + f"  {arcs_text}")
     Path(table_path).write_text("\n".join(lines) + "\n")
-    return failures, lines
+    extremes = {label: (max(spread[check]), min(spread[check])) for check, label in ((0, "setup"), (1, "hold"))
+                if spread[check]}
+    return failures, lines, extremes, len(clocked - held)
 
 
 # abstract
@@ -610,13 +810,13 @@ def unobstructed_lef(source, target, layer="Metal5"):
     Path(target).write_text(changed)
 
 
-def shifted_liberty(source, target, pin, shift=0.2):
+def shifted_liberty(source, target, pin, kind, shift):
     text = require(source).read_text()
     start = text.find(f'pin("{pin}")')
-    setup = text.find("timing_type : setup_rising;", start)
-    match = re.compile(r'values\("([-0-9.]+)"\)').search(text, setup)
-    if start < 0 or setup < 0 or not match:
-        raise Failure(f"no setup arc of {pin} in {source}")
+    arc = text.find(f"timing_type : {kind};", start)
+    match = re.compile(r'values\("([-0-9.]+)"\)').search(text, arc)
+    if start < 0 or arc < 0 or not match:
+        raise Failure(f"no {kind} arc of {pin} in {source}")
     value = float(match.group(1)) + shift
     Path(target).write_text(text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):])
 
@@ -647,32 +847,140 @@ def expect_failure(label, action):
     raise Failure(f"self-test {label}: the check passed a broken input")
 
 
+# timing sessions
+
+def signoff_spef(folder, corner):
+    return require(Path(folder) / f"{SIGNOFF_CORNERS[corner]}.spef")
+
+
+def timing_session(checks, odb, mode, corner, sdc, spef, label, load=None):
+    openroad(HERE / "timing.tcl", {
+        "HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_ODB": odb, "HANDOFF_SPEF": spef,
+        "HANDOFF_SDC": sdc, "HANDOFF_OUTPUT_LOAD": "" if load is None else f"{load:.6f}",
+        "HANDOFF_TIMING": checks / f"{label}_{mode}_{corner}.tsv",
+        "HANDOFF_SDC_OUT": checks / f"{label}_{mode}_{corner}.sdc"}, checks / f"{label}_{mode}_{corner}.log")
+    result = read_timing(checks / f"{label}_{mode}_{corner}.tsv")
+    if int(result["sdc_misses"]):
+        raise Failure(f"{sdc} names objects that do not exist in mode {mode} at {corner}")
+    return result
+
+
+# flat timing of the layout as sign-off times it: its extraction, the
+# project SDC with its derates, the functional mode; and the same with the
+# second output load
+def reference_timing(checks, odb, parasitics):
+    for corner in CORNERS:
+        timing_session(checks, odb, "func", corner, PROJECT_SDC, signoff_spef(parasitics, corner), "reference")
+        timing_session(checks, odb, "func", corner, PROJECT_SDC, signoff_spef(parasitics, corner), "reference_load",
+                       SECOND_LOAD)
+
+
+def time_view(checks, corner, view, label, lef, reference="reference"):
+    write_wrapper(view, checks / f"{label}_wrapper.v")
+    write_view_constraints(checks / f"{reference}_func_{corner}.sdc", checks / f"{reference}_func_{corner}.tsv",
+                           checks / f"{label}_{corner}.sdc")
+    openroad(HERE / "view_timing.tcl", {
+        "HANDOFF_CORNER": corner, "HANDOFF_TECH_LEF": TECH_LEF, "HANDOFF_LEF": lef, "HANDOFF_VIEW": view,
+        "HANDOFF_WRAPPER": checks / f"{label}_wrapper.v", "HANDOFF_SDC": checks / f"{label}_{corner}.sdc",
+        "HANDOFF_TIMING": checks / f"{label}_{corner}.tsv"}, checks / f"{label}_{corner}.log")
+
+
+def view_failures(checks, corner, view, label, model_label=None, reference="reference", floor=True):
+    table = checks / f"{label}_{corner}.txt"
+    failures, lines, extremes, count = compare_liberty(
+        corner, checks / f"{reference}_func_{corner}.tsv", checks / f"{label}_{corner}.tsv",
+        checks / f"{model_label}_{corner}.tsv" if model_label else None, checks / f"{label}_{corner}.sdc", view, table,
+        LIBERTY_TOLERANCE if floor else None)
+    if failures:
+        raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} (table {table})")
+    return lines, extremes, count
+
+
+def liberty_check(checks, corner, view, label, lef, model_label=None, reference="reference", floor=True):
+    time_view(checks, corner, view, label, lef, reference)
+    return view_failures(checks, corner, view, label, model_label, reference, floor)
+
+
+def liberty_summary(corner, extremes, count, table, floor=True):
+    spans = ", ".join(f"{check} {high:+.6f} to {low:+.6f}" for check, (high, low) in extremes.items())
+    bound = f" and at most {LIBERTY_TOLERANCE * 1000:.0f} ps below" if floor else f", outputs at {SECOND_LOAD * 1000:.0f} fF"
+    return (f"timing view {corner}: PASS, {count} clocked ports never above flat timing as sign-off times it"
+            f"{bound} (view minus flat: {spans} ns; table {table})")
+
+
+def group_table(lines):
+    end = next(k for k, line in enumerate(lines) if line.startswith("view against flat timing"))
+    return lines[:end - 1]
+
+
+def recreate(folder):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+
+
+# another hand-off's timing views against the layout
+
+def check_views(options):
+    views, out = Path(options.check_views), Path(options.out)
+    if views.resolve() == out.resolve():
+        raise Failure("the checks of given views are written to a folder of their own (--out)")
+    checks = out / "checks"
+    odb = require(Path(options.results) / "6_final.odb")
+    lef = require(views / f"{DESIGN}.lef")
+    recreate(checks)
+    reference_timing(checks, odb, options.signoff_parasitics)
+
+    summary, tables, failed = [], [], []
+    for corner in CORNERS:
+        view = require(views / f"{DESIGN}_{corner}.lib")
+        for label, reference, floor in (("given", "reference", True), ("given_load", "reference_load", False)):
+            try:
+                _, extremes, count = liberty_check(checks, corner, view, label, lef, None, reference, floor)
+                summary.append(liberty_summary(corner, extremes, count, f"checks/{label}_{corner}.txt", floor))
+            except Failure as failure:
+                summary.append(f"timing view {corner}{'' if floor else ' at the second load'}: FAIL, {failure}")
+                failed.append(corner if floor else f"{corner} at {SECOND_LOAD * 1000:.0f} fF")
+            tables += group_table((checks / f"{label}_{corner}.txt").read_text().splitlines())
+    (checks / "summary.txt").write_text("\n".join(summary) + "\n")
+    for line in summary:
+        log(line)
+    print("\n".join(tables))
+    if failed:
+        raise Failure(f"the timing views in {views} fail at {', '.join(failed)}")
+
+
 # the whole hand-off
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True, help="the run's results folder (6_final.*, scan_chains.txt)")
-    parser.add_argument("--objects", required=True, help="the run's objects folder (eco_after_CORNER.spef)")
-    parser.add_argument("--ir-report", required=True)
-    parser.add_argument("--run", required=True, help="name of the run that made the layout")
+    parser.add_argument("--objects", help="the run's objects folder (eco_after_CORNER.spef)")
+    parser.add_argument("--signoff-parasitics", required=True,
+                        help="sign-off's extraction of the same layout (slow_1p08V_125C.spef, fast_1p32V_m40C.spef)")
+    parser.add_argument("--ir-report")
+    parser.add_argument("--run", help="name of the run that made the layout")
+    parser.add_argument("--check-views", help="check the timing views in this folder instead of writing views")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    if shutil.which("openroad") is None:
+        raise Failure("openroad not found")
+    require(TECH_LEF)
+    if options.check_views:
+        return check_views(options)
+    for name in ("objects", "ir_report", "run"):
+        if not (getattr(options, name) or "").strip():
+            raise Failure(f"--{name.replace('_', '-')} is needed to write views")
 
     results, objects, out = Path(options.results), Path(options.objects), Path(options.out)
     checks = out / "checks"
     odb = require(results / "6_final.odb")
-    if not options.run.strip():
-        raise Failure("no run named (HANDOFF_RUN)")
-    if shutil.which("openroad") is None:
-        raise Failure("openroad not found")
-    require(TECH_LEF)
+    parasitics = Path(options.signoff_parasitics)
 
     out.mkdir(parents=True, exist_ok=True)
     for stale in out.glob(f"{DESIGN}*"):
         stale.unlink()
-    if checks.exists():
-        shutil.rmtree(checks)
-    checks.mkdir()
+    recreate(checks)
 
     # copies
     shutil.copyfile(require(results / "6_final.gds"), out / f"{DESIGN}.gds")
@@ -681,44 +989,43 @@ def main():
     for corner in CORNERS:
         shutil.copyfile(require(objects / f"eco_after_{corner}.spef"), out / f"{DESIGN}_{corner}.spef")
 
-    # timing with the project's constraints, each mode and corner
-    def timing(mode, corner, sdc, label, derates="sdc"):
-        openroad(HERE / "timing.tcl", {
-            "HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_ODB": odb, "HANDOFF_DERATES": derates,
-            "HANDOFF_SPEF": out / f"{DESIGN}_{corner}.spef", "HANDOFF_SDC": sdc,
-            "HANDOFF_TIMING": checks / f"{label}_{mode}_{corner}.tsv",
-            "HANDOFF_SDC_OUT": checks / f"{label}_{mode}_{corner}.sdc"}, checks / f"{label}_{mode}_{corner}.log")
-        return read_timing(checks / f"{label}_{mode}_{corner}.tsv")
+    # timing with the project's constraints, each mode and corner, and as sign-off times it
+    def timing(mode, corner, sdc, label):
+        return timing_session(checks, odb, mode, corner, sdc, out / f"{DESIGN}_{corner}.spef", label)
 
     project = {}
     for mode in MODES:
         for corner in CORNERS:
             project[mode, corner] = timing(mode, corner, PROJECT_SDC, "project")
-            if int(project[mode, corner]["sdc_misses"]):
-                raise Failure(f"the project SDC names objects that do not exist in mode {mode}")
-    for corner in CORNERS:
-        timing("func", corner, PROJECT_SDC, "plain", derates="none")
+    reference_timing(checks, odb, parasitics)
 
     # standalone constraints; the reference pins are chosen at each corner
     for mode in MODES:
         for corner in CORNERS:
             write_standalone_sdc(checks / f"project_{mode}_{corner}.sdc", mode, corner, out / f"{DESIGN}_{mode}_{corner}.sdc")
     for corner in CORNERS:
-        write_view_sdc(out / f"{DESIGN}_func_{corner}.sdc", checks / f"project_func_{corner}.tsv",
+        write_view_sdc(checks / f"reference_func_{corner}.sdc", checks / f"reference_func_{corner}.tsv",
                        checks / f"view_func_{corner}.sdc")
 
-    # timing views and abstract
+    # timing views, derated from flat timing, and abstract
+    summary = []
     for corner in CORNERS:
+        model = checks / f"model_{corner}.lib"
         openroad(ROOT / "flow" / "handoff.tcl", {
-            "HANDOFF_CORNER": corner, "HANDOFF_ODB": odb, "HANDOFF_SPEF": out / f"{DESIGN}_{corner}.spef",
-            "HANDOFF_VIEW_SDC": checks / f"view_func_{corner}.sdc", "HANDOFF_DIR": out}, checks / f"views_{corner}.log")
-        finish_liberty(out / f"{DESIGN}_{corner}.lib")
+            "HANDOFF_CORNER": corner, "HANDOFF_ODB": odb, "HANDOFF_SPEF": signoff_spef(parasitics, corner),
+            "HANDOFF_VIEW_SDC": checks / f"view_func_{corner}.sdc", "HANDOFF_MODEL": model, "HANDOFF_DIR": out},
+            checks / f"views_{corner}.log")
+        finish_liberty(model)
+        time_view(checks, corner, model, "model", out / f"{DESIGN}.lef")
+        counts = derate_liberty(model, checks / f"reference_func_{corner}.tsv", checks / f"reference_func_{corner}.sdc",
+                                checks / f"reference_load_func_{corner}.tsv", checks / f"reference_load_func_{corner}.sdc",
+                                checks / f"model_{corner}.tsv", checks / f"model_{corner}.sdc", out / f"{DESIGN}_{corner}.lib")
+        summary.append(f"timing view {corner}: {counts['checks']} check arcs, {counts['clock-to-output']} "
+                       f"clock-to-output arcs and {counts['insertion']} insertion delays derated from flat timing")
 
     # chain order
     openroad(HERE / "chains.tcl", {"HANDOFF_ODB": odb, "HANDOFF_CHAINS": out / f"{DESIGN}_scan_chains.txt"},
              checks / "chains.log")
-
-    summary = []
 
     # check: abstract against the layout
     openroad(HERE / "layout_pins.tcl", {"HANDOFF_ODB": odb, "HANDOFF_PINS": checks / "pins_layout.tsv"},
@@ -743,33 +1050,24 @@ def main():
 
     # check: each timing view against flat timing of the layout
     tables = []
-
-    def liberty_check(corner, view, label):
-        write_wrapper(view, checks / f"{label}_wrapper.v")
-        write_view_constraints(checks / f"plain_func_{corner}.sdc", checks / f"plain_func_{corner}.tsv",
-                               checks / f"{label}_{corner}.sdc")
-        openroad(HERE / "view_timing.tcl", {
-            "HANDOFF_CORNER": corner, "HANDOFF_TECH_LEF": TECH_LEF, "HANDOFF_LEF": out / f"{DESIGN}.lef", "HANDOFF_VIEW": view, "HANDOFF_WRAPPER": checks / f"{label}_wrapper.v",
-            "HANDOFF_SDC": checks / f"{label}_{corner}.sdc", "HANDOFF_TIMING": checks / f"{label}_{corner}.tsv"},
-            checks / f"{label}_{corner}.log")
-        failures, lines = compare_liberty(corner, checks / f"project_func_{corner}.tsv", checks / f"plain_func_{corner}.tsv",
-                                          checks / f"{label}_{corner}.tsv", checks / f"plain_func_{corner}.sdc", view,
-                                          checks / f"{label}_{corner}.txt")
-        if failures:
-            raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} "
-                          f"(table {checks / f'{label}_{corner}.txt'})")
-        return lines
-
+    lef = out / f"{DESIGN}.lef"
     for corner in CORNERS:
-        lines = liberty_check(corner, out / f"{DESIGN}_{corner}.lib", "liberty")
-        tables += lines[:lines.index("each port:")]
-        summary.append(f"timing view {corner}: PASS, every clocked port within {LIBERTY_TOLERANCE * 1000:.0f} ps "
-                       f"of flat timing without derates, output hold up to {OUTPUT_HOLD_SPREAD * 1000:.0f} ps later "
-                       f"(table checks/liberty_{corner}.txt)")
+        lines, extremes, count = liberty_check(checks, corner, out / f"{DESIGN}_{corner}.lib", "liberty", lef, "model")
+        tables += group_table(lines)
+        summary.append(liberty_summary(corner, extremes, count, f"checks/liberty_{corner}.txt"))
+        lines, extremes, count = liberty_check(checks, corner, out / f"{DESIGN}_{corner}.lib", "liberty_load", lef,
+                                               reference="reference_load", floor=False)
+        tables += group_table(lines)
+        summary.append(liberty_summary(corner, extremes, count, f"checks/liberty_load_{corner}.txt", floor=False))
     (checks / "liberty_differences.txt").write_text("\n".join(tables) + "\n")
-    shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_slow.lib", "fe_data[0]")
+    summary.append(expect_failure("timing view as write_timing_model writes it, without derates",
+                                  lambda: view_failures(checks, "slow", checks / "model_slow.lib", "model")))
+    shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_setup.lib", "fe_data[0]", "setup_rising", 0.2)
     summary.append(expect_failure("timing view with the setup arc of fe_data[0] 0.2 ns longer",
-                                  lambda: liberty_check("slow", checks / "bad_slow.lib", "bad_liberty")))
+                                  lambda: liberty_check(checks, "slow", checks / "bad_setup.lib", "bad_setup", lef)))
+    shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_hold.lib", "ch_data[20]", "hold_rising", -0.002)
+    summary.append(expect_failure("timing view with the hold arc of ch_data[20] 2 ps shorter",
+                                  lambda: liberty_check(checks, "slow", checks / "bad_hold.lib", "bad_hold", lef)))
 
     # check: chain order against the netlist
     chain_file = out / f"{DESIGN}_scan_chains.txt"
@@ -798,8 +1096,6 @@ def main():
     def standalone_check(mode, corner, sdc, label):
         lint_sdc(sdc)
         read_back = timing(mode, corner, sdc, label)
-        if int(read_back["sdc_misses"]):
-            raise Failure(f"{sdc.name} names objects that do not exist")
         reference = project[mode, corner]
         differences = [f"{key} {float(read_back[key]):+.4f} against {float(reference[key]):+.4f}"
                        for key in ("worst_setup", "worst_hold", "tns_setup", "tns_hold")
@@ -842,10 +1138,12 @@ def main():
 
 
 if __name__ == "__main__":
+    started = time.time()
     try:
         main()
     except (Failure, scan_shift.Failure) as failure:
         print(f"handoff: FAIL, {failure}")
         print("HANDOFF FAIL")
         sys.exit(1)
+    log(f"done in {time.time() - started:.0f} s")
     print("HANDOFF PASS")

@@ -36,29 +36,41 @@ proc handoff_shape { out name layer box x0 y0 } {
     [expr { [$box xMax] - $x0 }] [expr { [$box yMax] - $y0 }]] "\t"]
 }
 
-# each port's worst setup and hold slack, clock ports aside; a port without
-# a path reads as about 1e30 and is written as -
+proc handoff_slack { object property } {
+  set value [get_property $object $property]
+  if { $value eq "" || abs($value) > 1e20 } {
+    return -
+  }
+  return [format %.6f $value]
+}
+
+# each port's worst setup and hold slack, and the same for each transition
+# at the port, clock ports aside; a port without a path reads as about 1e30
+# and is written as -
 proc handoff_port_slacks { out } {
+  foreach port [handoff_data_ports] {
+    set name [get_full_name $port]
+    puts $out [join [list port $name [get_property $port direction] \
+      [handoff_slack $port slack_max] [handoff_slack $port slack_min]] "\t"]
+    foreach edge {rise fall} {
+      puts $out [join [list edge $name $edge \
+        [handoff_slack $port slack_max_$edge] [handoff_slack $port slack_min_$edge]] "\t"]
+    }
+  }
+}
+
+proc handoff_data_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
+  set ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if { $name in $clock_ports } {
-      continue
+    if { [get_full_name $port] ni $clock_ports } {
+      lappend ports $port
     }
-    set slacks {}
-    foreach which {slack_max slack_min} {
-      set value [get_property $port $which]
-      if { $value eq "" || abs($value) > 1e20 } {
-        lappend slacks -
-      } else {
-        lappend slacks [format %.6f $value]
-      }
-    }
-    puts $out [join [list port $name [get_property $port direction] {*}$slacks] "\t"]
   }
+  return $ports
 }

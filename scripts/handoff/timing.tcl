@@ -13,14 +13,19 @@ set ::clock_tree_built 1
 tee -variable sdc_messages [list read_sdc $::env(HANDOFF_SDC)]
 set sdc_misses [regexp -all -line {STA-(0363|0366|0367|0368|0369|0471)|not found|no valid objects} $sdc_messages]
 
-# the timing views carry no derate, so they are compared with a session
-# that drops the SDC's derates as well
-set derates [expr { [info exists ::env(HANDOFF_DERATES)] ? $::env(HANDOFF_DERATES) : "sdc" }]
-if { $derates eq "none" } {
-  unset_timing_derate
-} elseif { $derates ne "sdc" } {
-  error "HANDOFF_DERATES is sdc or none, not $derates"
+# Another output load (HANDOFF_OUTPUT_LOAD) is set after the constraints,
+# and the parasitics are read again, because once the constraints have asked
+# for an arrival the timer keeps each net's reduced model, which a later
+# set_load does not reach.
+if { [info exists ::env(HANDOFF_OUTPUT_LOAD)] && $::env(HANDOFF_OUTPUT_LOAD) ne "" } {
+  set_load $::env(HANDOFF_OUTPUT_LOAD) [all_outputs]
+  read_spef $::env(HANDOFF_SPEF)
 }
+
+# the timer's modes as sign-off sets them, which are also its defaults
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 tee -variable annotation -quiet { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
@@ -31,7 +36,6 @@ puts [join [lrange [split $annotation "\n"] 0 24] "\n"]
 set out [open $::env(HANDOFF_TIMING) w]
 puts $out "corner\t$::env(HANDOFF_CORNER)"
 puts $out "mode\t$::env(HANDOFF_MODE)"
-puts $out "derates\t$derates"
 puts $out "sdc\t$::env(HANDOFF_SDC)"
 puts $out "sdc_misses\t$sdc_misses"
 puts $out "unannotated\t$unannotated"
