@@ -36,7 +36,26 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
 
-ci: model-check bench xcheck-rtl place layout-check early scan-sim
+# The RTL checks run beside the flow through placement, the longer of the
+# two. Each side writes its own log, and the target fails if either did.
+CI_LOGS := build/ci
+CI_RTL_CORES := 6
+.PHONY: ci-rtl ci-layout
+ci: model-check
+	mkdir -p $(CI_LOGS)
+	rm -f $(CI_LOGS)/*.status
+	{ $(MAKE) --no-print-directory ci-rtl SIGNOFF_CORES=$(CI_RTL_CORES) > $(CI_LOGS)/rtl.log 2>&1; \
+	  echo $$? > $(CI_LOGS)/rtl.status; } & \
+	{ $(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; \
+	  echo $$? > $(CI_LOGS)/layout.status; } & \
+	wait
+	cat $(CI_LOGS)/rtl.log $(CI_LOGS)/layout.log
+	echo "RTL checks exit $$(cat $(CI_LOGS)/rtl.status), flow and layout checks exit $$(cat $(CI_LOGS)/layout.status)"
+	test "$$(cat $(CI_LOGS)/rtl.status)" = 0 && test "$$(cat $(CI_LOGS)/layout.status)" = 0
+
+ci-rtl: bench xcheck-rtl
+
+ci-layout: place layout-check early scan-sim
 
 # the whole flow to GDS, every sign-off check, and the project's own scripts
 # on the final layout. Every step runs, and the target fails at the end if

@@ -302,15 +302,16 @@ proc flow_is_register { inst } {
 
 # Where an FFT stage has cells within 150 um of both long edges of a macro,
 # the cells on the side with fewer go past the macro's open end, in the
-# order they had, for the detailed placer to legalize. Returns the number
-# of cells moved.
+# order they had, for the detailed placer to legalize. Returns the cells
+# moved, and leaves in ::fft_stage_keepouts the band that each left.
 proc flow_fft_stage_sides { } {
+  set ::fft_stage_keepouts {}
   set block [ord::get_db_block]
   lassign [flow_core_box] core_lx core_ly core_ux core_uy
   set band [flow_dbu 150]
   set spread [flow_dbu 100]
   set clearance [flow_dbu 20]
-  set moved 0
+  set moved {}
   dict for {stage cells} [flow_fft_stages] {
     foreach macro [flow_block_insts] {
       set box [$macro getBBox]
@@ -339,6 +340,11 @@ proc flow_fft_stage_sides { } {
         continue
       }
       set side [expr { $near_above < $near_below ? $above : $below }]
+      if { $near_above < $near_below } {
+        lappend ::fft_stage_keepouts [list [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + $band }]]
+      } else {
+        lappend ::fft_stage_keepouts [list [$box xMin] [expr { [$box yMin] - $band }] [$box xMax] [$box yMin]]
+      }
       set span [expr { double([$box xMax] - [$box xMin]) }]
       if { $core_ux - [$box xMax] < [flow_dbu 10] } {
         set open west
@@ -356,7 +362,7 @@ proc flow_fft_stage_sides { } {
           set x [expr { [$box xMax] + $clearance + round(([$box xMax] - $x) / $span * $spread) }]
         }
         $cell setLocation $x $y
-        incr moved
+        lappend moved $cell
       }
       puts "FFT stage $stage: [llength $side] cells moved past the open end of [$macro getName] ($near_above within 150 um above it, $near_below below)"
     }

@@ -7,7 +7,7 @@ flow_check_macros
 # Global placement sees no macro between two cells that it pulls apart,
 # and left part of stage 4 under u_avg0, beside stage 5, on nets that the
 # router then took round the macro's end.
-puts "FFT stage cells moved past a macro's end: [flow_fft_stage_sides]"
+puts "FFT stage cells moved past a macro's end: [llength [flow_fft_stage_sides]]"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -13,18 +13,44 @@ report_worst_slack -max
 report_tns
 
 # Legalization can push a cell that global placement left in a back gap
-# across the macro below it, so the FFT stages are held to one side again.
-set moved [flow_fft_stage_sides]
-puts "FFT stage cells moved past a macro's end after legalization: $moved"
-if { $moved > 0 } {
-  detailed_placement
+# across the macro below it, and pushed moved cells back under the macro
+# where their new places were crowded. The FFT stages are held to one side
+# again, and while that is done only the moved cells may move, and not back
+# into the band beside the macro that they left.
+set block [ord::get_db_block]
+for { set round 1 } { 1 } { incr round } {
   set moved [flow_fft_stage_sides]
-  puts "FFT stage cells moved past a macro's end after the second legalization: $moved"
-  if { $moved > 0 } {
-    detailed_placement
+  puts "FFT stage cells moved past a macro's end after legalization, round $round: [llength $moved]"
+  if { [llength $moved] == 0 } {
+    break
   }
-  estimate_parasitics -placement
+  if { $round == 5 } {
+    flow_fail "[llength $moved] FFT stage cells still on both sides of a macro after four rounds"
+  }
+  set free [dict create]
+  foreach inst $moved {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set keepouts {}
+  foreach box $::fft_stage_keepouts {
+    lappend keepouts [odb::dbBlockage_create $block {*}$box]
+  }
+  detailed_placement
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
+estimate_parasitics -placement
 
 # buffers from repair and legalization need their supplies
 global_connect
