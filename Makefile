@@ -28,13 +28,14 @@ cases:
 model-check:
 	$(PYTHON) model/check_model.py
 
-# testbench, coverage and mutants on the RTL
+# testbench, coverage and mutants on the RTL. Each run empties its --out
+# folder, so bench and early keep their own beside make signoff's.
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/bench
 
 # constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/early
 
 # The RTL checks run beside the flow through placement, the longer of the
 # two. Each side writes its own log, and the target fails if either did.
