@@ -260,6 +260,54 @@ global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock buffers by load
+# The tree builder takes each level's buffer whatever the net it drives, and
+# on run B8 some inner sg13g2_buf_8 nets ran long enough to give their pins
+# up to 0.39 ns at slow, a ring_clk flip-flop 205 ps at typical in the routed
+# layout. Each tree buffer whose pins see more than 150 ps at slow on the
+# placement estimate takes the next larger size, up to sg13g2_buf_16.
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set changes {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [flow_net_driver $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if { $index < 0 || $index == [llength $sizes] - 1 } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst > 0.150 } {
+      lappend changes [list [$inst getName] [lindex $sizes [expr { $index + 1 }]]]
+    }
+  }
+  foreach change $changes {
+    replace_cell {*}$change
+  }
+  incr resized [llength $changes]
+  if { [llength $changes] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "clock tree: $resized buffers given a larger size for the slew at their pins"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # branch offset
 # The SRAMs take their clock MACRO_CLOCK_LEAD ahead of the flip-flops,
 # which clears their input hold against a flip-flop launch. Where the
