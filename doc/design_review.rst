@@ -225,6 +225,123 @@ rests on reasoning alone.
        first valid record is checked against the history entries with the
        words starting at each of 32 phases of the epoch.
 
+Clock tree plan
+---------------
+
+The clock tree plan of release 1.2 (specification, section Clock tree, with
+the sections Clocking and Clock gates) was read in the same way by a reader
+who had only the requirements and the plan, and who checked its figures
+against the Liberty. The reader confirmed the levels' transitions, delays
+and input loads, the fanout limit, the buffers' internal power and the
+SRAM lead's arithmetic, and reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 28 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - serious
+     - The SRAM lead band (0.85 to 1.05 ns, mean flip-flop arrival against
+       the middle of the SRAM pins) does not give the hold that it is
+       derived from. The latest SRAM pin (1.838 ns on run B3, 0.1 ns after
+       the middle), a launch register earlier than the mean and the 5%
+       derate on both branches give -0.20 ns at B3's lead and -0.35 ns at
+       the band's floor. A lead that met hold at every pin alone would be
+       about 1.22 ns.
+     - No change to the band. The plan now says that the lead covers the
+       bulk of the SRAM input hold and that the hold repair after the tree
+       covers the tail, which the write side's setup margin allows. Hold at
+       every SRAM pin is left to sign-off's slack check.
+     - Run B8: sign-off's slack check passed at every corner in both modes,
+       with the worst SRAM-pin hold at +0.112 ns at slow and +0.055 ns at
+       fast (R2: +0.056 ns at slow on ``u_delay3``'s data pins) after the
+       hold repair. No run measured the SRAM pins' hold before repair.
+   * - R16
+     - serious
+     - ``sg13g2_slgcp_1`` has drive strength 1, and its output reaches
+       150 ps at the slow corner at 21 fF. A gate that drove a leaf load of
+       8 clock pins and 70 um of wire (36 fF) would reach 240 ps at slow and
+       155 ps at typical. The plan gave no load at a gate's output.
+     - The tree builder roots a subtree at each gate's output, so a gate
+       drives the inputs of that subtree's first buffers. The plan now
+       states the gates' loads as built.
+     - Run B8 (runs/tree_b8.rst): each gate drives 17 fF of pins and
+       1.4 fF of wire on average, and sign-off's clock-pin slew check held
+       every gated flip-flop under 150 ps at typical. The gates' own output
+       transition at slow was not read.
+   * - R17
+     - moderate
+     - The plan judged the levels at typical only, while the requirements
+       build the tree to the limit at slow: ``sg13g2_buf_4`` reaches 150 ps
+       at 83 fF at slow against about 137 fF at typical.
+     - The levels table gives each buffer's load at 150 ps at slow (340,
+       171 and 83 fF), and every level keeps at least twice its load in
+       hand.
+     - Run B8 (runs/tree_b8.rst): the ``clk`` leaves stay under 118 ps
+       at slow, but 22 nets of ``sg13g2_buf_8`` gave their pins more than
+       150 ps at slow on placement estimates, and 7 ``ring_clk`` pins read
+       205 ps at typical after routing, so sign-off's clocks check failed.
+       The post-tree hook now sizes each tree buffer by the slew at its
+       pins (commit 2603e01, 41 buffers on B8's placement); not yet routed.
+   * - R18
+     - moderate
+     - Insertion delay was not derived. Twenty-four levels of the table's
+       delays give at least 2.97 ns at slow, the plan's 0.2 ns of growth had
+       no derivation (the Liberty chain gives 0.17 to 0.62 ns), and the plan
+       quoted both 2.42 ns (sign-off's mean on the extracted layout) and
+       2.755 ns (the post-tree hook's mean on placement estimates) for run
+       B3 without saying which the port budgets use.
+     - The plan gives the measured growth (trial K3: 3.185 to 3.370 ns at
+       slow on placement estimates) and names the mean that the port
+       budgets follow (sign-off's clock arrival on the extracted layout).
+       The integration notes give the built tree's insertion at each corner.
+     - Trial K3 (runs/tree_k.rst) and run B8: sign-off's mean clock
+       arrival rose from R2's 2.712 / 1.732 / 1.202 ns to 3.021 / 1.886 /
+       1.272 ns at slow, typical and fast, and the port skew fell from 0.29
+       to 0.25 ns. The integration notes (section Clocks, resets and
+       budgets) give B8's arrivals.
+   * - R19
+     - moderate
+     - The pipeline gate's enable takes ``ch_valid`` through logic. Its
+       setup budget falls with every ns the register tree grows while the
+       gate stays early in the tree: 0.523 ns on run B3 would fall to about
+       0.32 ns with 0.2 ns more insertion and to about zero with 0.6 ns.
+     - None in the RTL. The path is timed by sign-off like every other,
+       and its slack on the new tree is read from the routed run.
+     - Run B8: the pipeline gate's enable from ``ch_valid`` keeps
+       +0.664 ns of setup at slow (R2: +0.606 ns), the least of the
+       seven gates' enables.
+   * - R20
+     - moderate
+     - Integration data was missing: insertion at the port registers at
+       typical and fast, the ``ring_clk`` tree, and every fast-corner
+       figure, although hold is signed off at fast.
+     - The integration notes give a table of clock arrivals at the
+       registers for both clocks at slow and typical from the routed run,
+       and sign-off's clocks figures.
+     - The integration notes (section Clocks, resets and budgets): run
+       B8's minimum, mean and maximum arrivals of both clocks at slow and
+       typical and sign-off's means at fast. Arrivals at the port registers
+       alone are not tabulated.
+   * - R21
+     - minor
+     - The power estimate mixed two activity factors (0.82 and 0.86),
+       assumed 8 sinks a leaf where run R2 had 5.6, counted 100 um of wire
+       an inner net where R2 had about 200 um, and left the dummy loads'
+       input load out.
+     - The estimate now uses R2's measured sinks a leaf, inner wire and
+       activities (0.86 of the cells run, toggling at 0.82 of a free clock
+       on the leaves and 0.78 on the inner levels), and the dummy loads
+       are gone from the tree.
+     - Run B8 (runs/tree_b8.rst): 27.26 mW in the clock network,
+       against 28.5 mW from the plan and 27.7 mW in trial K3, with 5.3
+       sinks a leaf and 27 fF a leaf.
+
 Coverage
 --------
 

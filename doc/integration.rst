@@ -196,6 +196,52 @@ Clocks, resets and budgets
      - 40 ns (25 MHz)
      - the ring node, scan chain 7
 
+.. list-table:: Clock arrival at the registers, run B8 (commit 1c29560), ns
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - minimum
+     - mean
+     - maximum
+   * - ``clk``
+     - slow
+     - 2.853
+     - 3.021
+     - 3.345
+   * - ``clk``
+     - typical
+     - 1.782
+     - 1.886
+     - 2.091
+   * - ``clk``
+     - fast
+     - 
+     - 1.272
+     - 
+   * - ``ring_clk``
+     - slow
+     - 1.037
+     - 1.080
+     - 1.216
+   * - ``ring_clk``
+     - typical
+     - 0.645
+     - 0.671
+     - 0.762
+   * - ``ring_clk``
+     - fast
+     - 
+     - 0.447
+     - 
+
+The arrivals are those of the clock's rising edge at the ports, with
+sign-off's extraction, in both modes alike. The fast corner's means are
+sign-off's, and its minimum and maximum were not read. The SRAMs take
+``clk`` about 1.0 ns ahead of the mean at slow through a branch of their
+own. The port registers lie within 0.25 ns of the mean at slow (0.16 ns at
+typical, 0.12 ns at fast), and the port budgets count from the mean.
+
 The two clocks are asynchronous. Their uncertainty is 0.25 ns for setup and
 0.05 ns for hold, and every cell and net is derated by 5% (0.95 early, 1.05
 late). The register ring's request and acknowledge cross inside the block,
@@ -414,67 +460,68 @@ must see both.
 Power
 -----
 
-The power figures are those of run R2 (release 1.1) at the typical corner
-(1.2 V, 25 C), with the activity of the testbench's workload run
+The power figures are those of run B8 (commit 1c29560) at the typical
+corner (1.2 V, 25 C), with the activity of the testbench's workload run
 (``+test=workload``) annotated on every pin of the final netlist over its
 sustained phase alone: 38.4 us (216,381 to 254,773 ns) of three bands at
 full rate, the bin memories updated every frame and a batch of 64
-estimates each epoch, the requirements' peak load. The whole run, whose
-configuration and checks over the ring dilute it, averages 120.7 mW. The IR
-analysis scales the currents by 1.25.
+estimates each epoch, the requirements' peak load. The IR analysis scales
+the currents by 1.25. Release 1.1 (run R2) read 169.3 mW at the same load,
+63.0 mW of it in the clock network.
 
-.. list-table:: Power of run R2 at the sustained load (mW)
+.. list-table:: Power of run B8 at the sustained load (mW)
    :header-rows: 1
 
    * - group
      - sustained
      - 1.25 times
    * - clock
-     - 63.0
-     - 78.7
+     - 27.3
+     - 34.1
    * - sequential
-     - 57.9
-     - 72.3
+     - 57.7
+     - 72.1
    * - combinational
-     - 16.5
-     - 20.6
+     - 16.6
+     - 20.7
    * - macros
      - 32.0
      - 40.0
    * - total
-     - 169.3
-     - 211.7
+     - 133.5
+     - 166.9
 
-Of the total, 135.6 mW is internal power, 33.7 mW switching and 0.02 mW
-leakage.
+Of the total, 105.7 mW is internal power, 27.8 mW switching and 0.02 mW
+leakage. The macros' power is the kit's typical Liberty view of each SRAM.
 
-.. list-table:: Static IR drop of run R2 at the sustained load
+.. list-table:: Static IR drop of run B8 at the sustained load
    :header-rows: 1
 
    * - rail
      - sustained
      - 1.25 times
    * - ``VDD``
-     - 14.31 mV (1.19%)
-     - 17.89 mV
+     - 12.38 mV (1.03%)
+     - 15.47 mV
    * - ``VSS``
-     - 17.00 mV (1.42%)
-     - 21.24 mV
+     - 13.22 mV (1.10%)
+     - 16.53 mV
    * - limit
      - 19.2 mV (1.6%, the Drogue-SPM specification)
      - 24.0 mV (2%, the requirements)
 
-Both worst points lie in the east part of the north band (x 1914 and
-1951 um), which holds the ingress, the window and FFT stage 0 (the
-Drogue-SPM specification, section Floorplan), about 1.7 mm north of the
-supply pins; beside the supply pins the worst drop at 1.25 times the load
-is 7.9 mV on ``VDD`` and 10.3 mV on ``VSS``. At 1.25 times the load the
-worst current density is 0.44 of 70% of the technology LEF's DC limit, on
-a ``VDD`` Metal1 rail. The worst strap, a ``VSS`` TopMetal1 strap just
-north of a pin's plate, reaches 0.16, and no via reaches 0.11. The
-report's drop map of run R2 is ``runs/ir_drop_r2.png``. Release 1.0 (run
-R1), without the ``VSS`` pins' TopMetal1 plates, dropped 21.3 mV (1.78%) on
-``VSS`` at the same load.
+The worst ``VSS`` point lies in the east part of the north band (x 1945
+um), which holds the ingress, the window and FFT stage 0 (the Drogue-SPM
+specification, section Floorplan), about 1.7 mm north of the supply pins,
+and the worst ``VDD`` point at x 1936, y 1263 um beside the east column;
+beside the supply pins the worst drop at 1.25 times the load is 5.95 mV on
+``VDD`` and 7.69 mV on ``VSS``. At 1.25 times the load the worst current
+density is 0.34 of 70% of the technology LEF's DC limit, on a ``VDD``
+Metal1 rail. The worst strap, a ``VSS`` TopMetal1 strap just north of a
+pin's plate, reaches 0.13, and no via exceeds 0.17. The report's drop map
+of run B8 is ``runs/ir_drop_b8.png``. Run R2 dropped 17.0 mV (1.42%) on
+``VSS`` at its 169.3 mW, and release 1.0 (run R1), without the ``VSS``
+pins' TopMetal1 plates, 21.3 mV (1.78%).
 
 The analysis is static, with ideal supplies at the ten pins, and gives no
 dynamic drop. The activity comes from a simulation without cell delays, so

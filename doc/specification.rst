@@ -5,7 +5,7 @@ Drogue-SPM is the spectral-power spoof monitor of a GNSS timing receiver. It
 watches the spectrum of three bands (L1/E1, L2, L5/E5a) and the C/N0 estimates
 of the correlator bank, and raises an 8-bit alarm vector once per batch of
 channel estimates. It is one flat block, ``drogue_spm``, in IHP SG13G2 with a
-120 MHz core clock, about 58,000 logic cells and 14 SRAM macros.
+120 MHz core clock, about 64,000 logic cells and 14 SRAM macros.
 
 What is seen at the ports and registers is given in the interface
 specification (Drogue-SPM interface). This document gives the data path
@@ -64,9 +64,10 @@ transform would drop one stage pair's multiplier, butterflies and delay
 control, about 5,000 cells (an estimate, not synthesized), which would still
 leave the design 70% over the plan. The kit has no 128-deep SRAM either, so
 at 128 points the window, bin-average and floor memories would stay at their
-256-word macros and half empty. The length is therefore fixed at 256, and
-the planned size is corrected to the trial synthesis count of about 58,000
-logic cells.
+256-word macros and half empty. The length is therefore fixed at 256.
+Later RTL changes brought the count up, and sign-off's size check counts
+63,705 logic cells, buffers and ties aside, at run B8's synthesis (64,025 at
+run R2's).
 
 Notation
 ~~~~~~~~
@@ -625,16 +626,24 @@ hold, while a long one only takes from the write side, which keeps 6.8 ns
 (section SRAM reads). Run B3 read a flip-flop mean of 2.755 ns, SRAM pins
 at 1.642 to 1.838 ns and a lead of 1.015 ns.
 
-Note that the 5% derate applies to both insertion delays in a hold check,
-which takes about 0.2 ns from the lead at run B3's delays. Run B3 met hold
-at every corner in both modes with its SRAM-pin buffers and 818 hold cells
-in, and none of its reports gives the SRAM pins' hold margin apart.
+The lead therefore covers the bulk of the SRAM input hold, not every pin.
+The 5% derate applies to both insertion delays in a hold check, which takes
+about 0.2 ns from the lead at run B3's delays, and the latest SRAM pin and
+the earliest launch register take more. At B3's figures the latest pin
+misses hold by about 0.2 ns on the lead alone, and a lead that covered
+every pin would be about 1.22 ns. The hold repair after the tree and after
+global routing covers that tail, and the write side's setup margin allows
+it. Run B3 met hold at every corner in both modes with its SRAM-pin buffers
+and 818 hold cells in, and sign-off's slack check judges hold at every SRAM
+pin.
 
-The port budgets count from the mean clock arrival at the registers, so a
-register at a port must be clocked near that mean. Sign-off's clocks check
-holds it there, and on run B3 every port register lay within 0.18 ns of
-the mean arrival, with a mean insertion of 2.42 ns at slow, a skew of
-0.33 ns and a worst clock-pin slew of 134 ps at typical.
+The port budgets count from the mean clock arrival at the registers as
+sign-off reads it on the extracted layout, so a register at a port must be
+clocked near that mean. Sign-off's clocks check holds it there, and on run
+B3 every port register lay within 0.18 ns of the mean arrival, with a mean
+insertion of 2.42 ns at slow, a skew of 0.33 ns and a worst clock-pin slew
+of 134 ps at typical. The post-tree hook's readings (2.755 ns on B3) are
+on placement estimates and run higher.
 
 Memories
 --------
@@ -1144,3 +1153,10 @@ measured 17.0 mV (1.42%) on ``VSS`` and 14.3 mV on ``VDD`` at the same
 end pin's 44.0 mA (a quarter of the width) gives the plate 1.57 mA/um (0.15
 of the 70% limit) and an array 0.73 mA a cut (0.10), where the single array
 and the 8 um strap would have reached 0.31 and 0.53.
+
+The smaller clock tree (section Clock tree) lowers the peak. Run B8 read
+133.5 mW at the sustained load (clock 27.3, sequential 57.7, combinational
+16.6, macros 32.0), 111.2 mA a rail, and the grid as sized here gives
+10.9 mV on ``VDD`` and 12.7 mV on ``VSS`` at that current, against the
+12.4 mV and 13.2 mV that B8 measured. The power grid script's notes give
+the same derivation at B8's current.

@@ -5,34 +5,34 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Sizing, at run B3's workload power of 118.4 mW (99 mA a rail at 1.2 V)
-# against the 19.2 mV budget (1.6%) on the 2636 x 1958 um core, with
-# current density at 1.25 times that (123 mA):
+# Sizing, at run B8's peak power of 133.5 mW (111.2 mA a rail at 1.2 V),
+# the workload's sustained phase at typical, against the 19.2 mV budget
+# (1.6%) on the 2636 x 1958 um core, with current density at 1.25 times
+# that (139.0 mA):
 #
 # TopMetal1 (21 mohm/sq), 8 um straps, one per net every 70 um: 37 a net,
-#   2.7 mA each, 5.1 ohm over 1950 um; fed from the south and drawn along
-#   the length, the far end drops I R / 2 = 6.8 mV.
+#   3.0 mA each, 5.1 ohm over 1950 um; fed from the south and drawn along
+#   the length, the far end drops I R / 2 = 7.7 mV.
 # TopMetal2 (14.5 mohm/sq), 10 um straps in VDD/VSS pairs 5 um apart every
-#   70 um, and five 30 um pins a net at 19.7 mA. A pin feeds one strap of
+#   70 um, and five 30 um pins a net at 22.2 mA. A pin feeds one strap of
 #   its net directly; the rest of its 527 um share reaches the other straps
-#   along the southern pair, 8.5 mA falling to nothing over 264 um: 1.6 mV.
-#   Each strap then takes its 2.7 mA through the 20 TopVia2 cuts of its
-#   crossing (2.2 ohm a cut): 0.3 mV. A VDD pin adds 0.25 mV of its own.
-# The VSS pins reach their strap through one TopVia2 array, 33 um of
-#   TopMetal1 and the crossing array: 2.2 + 1.7 + 1.9 = 5.8 mV more.
+#   along the southern pair, 9.6 mA falling to nothing over 264 um: 1.8 mV.
+#   Each strap then takes its 3.0 mA through the 20 TopVia2 cuts of its
+#   crossing (2.2 ohm a cut): 0.33 mV. A VDD pin adds 0.28 mV of its own.
+# A VSS pin reaches its strap through a 28 um TopMetal1 plate, with three
+#   TopVia2 arrays at the pin and three at the strap (supply.tcl): 2.1 mV.
 # Rails (Metal1, 0.44 um, 0.31 ohm/um) are tied down at most 35 um from a
-#   stack, 0.04 mV at the mean density; stacks of two cuts a level (20 ohm
-#   a cut, 4 on TopVia1, 42 ohm in all) carry 15 uA: 0.65 mV.
-# Totals: VDD 9.7 mV, VSS 15.2 mV. The 4 mV left on VSS covers Metal5 at
-#   the SRAMs and clusters of load (five times the mean density at the
-#   stacks and rails adds 2.8 mV). Run B3 measured 1.20% on VSS, 1.50% at
-#   1.25 times the workload.
-# Density at 123 mA, against 70% of DCCURRENTDENSITY: an end pin serves up
-#   to a quarter of the width, 31 mA in 30 um of TopMetal2 (1.0 mA/um of
-#   11.2) and for VSS in its 8 um strap (3.9 of 10.5) and 20 TopVia2 cuts
-#   (1.5 mA of 7.0 a cut); a rail carries 10 uA (of 0.31 mA), a stack cut
-#   10 uA (of 0.28 mA on Via1 to Via4). Run B3's worst was 0.42 of the
-#   limit, on a rail.
+#   stack, 0.05 mV at the mean density; stacks of two cuts a level (20 ohm
+#   a cut, 4 on TopVia1, 42 ohm in all) carry 17 uA: 0.73 mV.
+# Totals: VDD 10.9 mV, VSS 12.7 mV. The rest of the budget covers Metal5
+#   at the SRAMs and clusters of load (five times the mean density at the
+#   stacks and rails adds 3.2 mV). Run B8 measured 12.4 mV on VDD and
+#   13.2 mV on VSS.
+# Density at 139.0 mA, against 70% of DCCURRENTDENSITY: an end pin serves
+#   up to a quarter of the width, 34.8 mA in 30 um of TopMetal2 (1.2 mA/um
+#   of 11.2), and for VSS in its 28 um plate (1.2 of 10.5) and 60 TopVia2
+#   cuts (0.58 mA of 7.0 a cut); a rail carries 11 uA (of 0.31 mA), a stack
+#   cut 11 uA (of 0.28 mA on Via1 to Via4).
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE

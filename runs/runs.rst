@@ -235,3 +235,53 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.47
      - 53.4%
+   * - K1
+     - 91c242d, tree setting of trial K1
+     - clock tree and global route on run R2's placement, leaves of sg13g2_buf_4 (runs/tree_k.rst); clock network 39.2 mW
+     - -0.010
+     - -0.020
+     - +0.044 slow, +0.040 fast
+     - 0
+     - not run
+     - tree 0.090 (R2 0.148)
+     - 
+   * - K2
+     - 91c242d, tree setting of trial K2
+     - as K1, inner levels of sg13g2_buf_8; clock network 32.8 mW
+     - +0.007
+     - 0
+     - +0.094 slow, +0.040 fast
+     - 0
+     - not run
+     - tree 0.071
+     - 
+   * - K3
+     - 91c242d, tree setting of 0993ec7
+     - as K2, no dummy loads; clock network 27.7 mW
+     - -0.003
+     - -0.011
+     - +0.086 slow, +0.040 fast
+     - 0
+     - not run
+     - tree 0.054
+     - 
+   * - P11
+     - 29928a4's flow on 91c242d's RTL
+     - placement with the 120 um channel under delay 3 and the FFT stage rule; layout check 23 of 23, no FFT stage split by a macro (R2: stage 4 split by u_avg0)
+     - -0.13
+     - -1.24
+     - not judged
+     - not run
+     - not run
+     - 1.281
+     - 49.7%
+   * - B8
+     - 1c29560
+     - make final and the whole sign-off from a clean clone, with the planned tree, the FFT stage rule and the one-hot lookup (runs/back_b8.rst); SIGNOFF FAIL on clocks alone (7 ring_clk pins at 205 ps, typical); 133.5 mW, clock network 27.3 mW
+     - +0.137
+     - 0
+     - +0.112 slow, +0.0486 fast
+     - 0
+     - 0 (main deck)
+     - 1.38
+     - 51.6%
