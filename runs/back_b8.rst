@@ -121,5 +121,11 @@ limit on a ``VDD`` Metal1 rail, and 0.13 on TopMetal1
 runs/routed_b8.png, runs/congestion_b8.png (global route without
 overflow, 15.5% of the resources in use).
 
+``make handoff HANDOFF_RUN=B8`` on the build gave HANDOFF PASS in 736 s:
+the abstract with 252 pins, the chains of 1,478 and 114 flops, the
+standalone constraints at sign-off's slacks, and timing views whose 246
+clocked ports read 9 to 21 fs less slack than flat timing as sign-off
+times it, for setup and hold at both corners and both loads.
+
 Not run on B8: ``signoff run --release``, since the run failed the clocks
 check, and the DRC extra decks.

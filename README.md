@@ -79,7 +79,7 @@ Release 1.0 had the timing, area and scan figures of release 1.1.
 | four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, B8; B7 |
 | TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R2, B8; B3 |
 | IR report and layout report | pass; B8's worst drop 16.5 mV on VSS at 1.25 times the sustained load (13.2 mV at it, limit 24.0 mV), worst current density 0.34 of the limit on a Metal1 rail (R2: 21.2 mV, 0.44) | R2, B8 |
-| hand-off views | R2: HANDOFF PASS with the derated views (this commit's scripts); R2's own views fail the new check at both corners; B8: see runs/back_b8.rst | R2, B8 |
+| hand-off views | R2: HANDOFF PASS with the derated views (this commit's scripts); R2's own views fail the new check at both corners; B8: `make handoff HANDOFF_RUN=B8` HANDOFF PASS, every clocked port 9 to 21 fs below flat timing at both corners | R2, B8 |
 | release bars | `signoff run signoff/drogue_spm.toml --release` on run R2's build: SIGNOFF PASS, 29 passed (R1's build: SIGNOFF PASS); not run on B8 | R2, R1 |
 | floorplan and scan targets | 23 of 23 items of the layout check on B8's placement, `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
 
