@@ -260,12 +260,125 @@ global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# sinks far from their driver
+# The ring_clk tree has no leaf level: its flip-flops hang on the buffers of
+# its branch points, and on run B8 groups of them at the west edge were
+# driven from buffers 810 to 925 um away (ring_out_data, the ring's reset
+# and core-state synchronizers). Those wires gave 0.28 to 0.34 ns of slew at
+# slow on the placement estimate, and 205 ps at typical in the routed layout
+# against sign-off's 150. A larger driver cannot mend a wire of that length:
+# on B8's tree the sizing below left the same nets at 0.28 to 0.34 ns. So on
+# each clock net whose flip-flop or clock-gate pins see more than 150 ps at
+# slow, the sinks more than 150 um from the driver are grouped (within
+# 100 um of a group's centre) and each group is fed by a chain of buffers
+# along an L from the driver, one every 450 um at most, the last one a leaf
+# buffer at the group's centre. On B8's tree this took five groups (15
+# ring_clk flip-flops, 12 buffers) and left no clock pin over 150 ps at slow;
+# those flip-flops then arrive up to 0.37 ns later, inside the ring_clk
+# port skew bound.
+proc clock_pin_slew { iterm } {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+set far_limit [flow_dbu 150]
+set group_limit [flow_dbu 100]
+set chain_segment [flow_dbu 450]
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend clock_nets $net
+  }
+}
+set far_buffers 0
+set far_groups 0
+foreach net $clock_nets {
+  set driver [flow_net_driver $net]
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set groups {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst [expr { max($worst, [clock_pin_slew $iterm]) }]
+    }
+  }
+  if { $worst <= 0.150 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $dx) + abs($y - $dy) <= $far_limit } {
+      continue
+    }
+    set placed 0
+    for { set g 0 } { $g < [llength $groups] } { incr g } {
+      lassign [lindex $groups $g] sum_x sum_y pins
+      set n [llength $pins]
+      if { abs($x - $sum_x / $n) + abs($y - $sum_y / $n) <= $group_limit } {
+        lappend pins $iterm
+        lset groups $g [list [expr { $sum_x + $x }] [expr { $sum_y + $y }] $pins]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group sum_x sum_y pins
+    set n [llength $pins]
+    set cx [expr { $sum_x / $n }]
+    set cy [expr { $sum_y / $n }]
+    set lx [expr { abs($cx - $dx) }]
+    set ly [expr { abs($cy - $dy) }]
+    set chain [expr { max(1, int(ceil(double($lx + $ly) / $chain_segment))) }]
+    set loads [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    # from the group back towards the driver, each stage driving the last
+    for { set i $chain } { $i >= 1 } { incr i -1 } {
+      set d [expr { ($lx + $ly) * $i / $chain }]
+      if { $d <= $lx } {
+        set x [expr { $cx >= $dx ? $dx + $d : $dx - $d }]
+        set y $dy
+      } else {
+        set x $cx
+        set y [expr { $cy >= $dy ? $dy + ($d - $lx) : $dy - ($d - $lx) }]
+      }
+      set master [expr { $i == $chain ? "sg13g2_buf_4" : "sg13g2_buf_8" }]
+      set name tree_far_buffer_$far_buffers
+      set buffer [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $loads \
+        -buffer_name $name -net_name ${name}_net -location [list [flow_um $x] [flow_um $y]]]
+      set inst [$block findInst [get_full_name $buffer]]
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      set loads [get_pins [$inst getName]/A]
+      incr far_buffers
+    }
+    puts [format "clock tree: %d sinks of %s %.0f um from its driver fed by %d buffers" \
+      $n [$net getName] [flow_um [expr { $lx + $ly }]] $chain]
+    incr far_groups
+  }
+}
+puts "clock tree: $far_groups groups of sinks far from their driver given $far_buffers buffers"
+global_connect
+estimate_parasitics -placement
+
 # clock buffers by load
 # The tree builder takes each level's buffer whatever the net it drives, and
 # on run B8 some inner sg13g2_buf_8 nets ran long enough to give their pins
-# up to 0.39 ns at slow, a ring_clk flip-flop 205 ps at typical in the routed
-# layout. Each tree buffer whose pins see more than 150 ps at slow on the
-# placement estimate takes the next larger size, up to sg13g2_buf_16.
+# up to 0.39 ns at slow on the placement estimate. Each tree buffer whose
+# pins see more than 150 ps at slow there takes the next larger size, up to
+# sg13g2_buf_16. Where the wire rather than the driver sets the slew (on
+# B8's tree, inner nets of 500 to 820 um that feed leaf buffers), the size
+# helps little; sign-off's slew limit is on the clock pins, which the chains
+# above serve.
 set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set resized 0
 for { set pass 0 } { $pass < 2 } { incr pass } {
