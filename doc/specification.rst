@@ -594,6 +594,23 @@ The tree builder hangs a few flip-flops straight on inner nets of the tree,
 whose long wires gave them slews of up to 0.39 ns at typical. The post-tree
 hook gives each a buffer of the leaves' kind beside it (102 on run B3).
 
+The ``ring_clk`` tree has no leaf level: its flip-flops hang on the buffers
+of its branch points. On run B8 groups of them at the west edge
+(``ring_out_data``, the ring's reset synchronizer and the core-state
+synchronizer) were driven from buffers 810 to 925 um away, and their pins
+read up to 205 ps at typical after routing. A larger driver does not mend
+a wire of that length, so the post-tree hook takes each clock net whose
+sink pins see more than 150 ps at slow on the placement estimate, groups
+its flip-flops and clock gates that lie more than 150 um from the driver
+(within 100 um of a group's centre), and feeds each group through a chain
+of buffers along an L from the driver: one ``sg13g2_buf_8`` for each
+450 um of route, and an ``sg13g2_buf_4`` at the group's centre. On B8's
+tree that was five groups, 15 ``ring_clk`` flip-flops and 12 buffers, and
+no clock pin stayed over 150 ps at slow on the placement estimate; those
+flip-flops arrive up to 0.37 ns later than before, well inside the
+``ring_clk`` port skew bound of 1.2 ns. After the chains, a tree buffer
+whose pins still see more than 150 ps at slow takes the next larger size.
+
 The SRAMs are clocked ahead of their channel registers by
 ``MACRO_CLOCK_LEAD``, 0.9 ns at the slow corner. Their 24 clock pins are
 taken off ``clk`` before the tree is built and hung afterwards on an early
