@@ -287,7 +287,14 @@ SRAM lead's arithmetic, and reported the faults below.
        150 ps at slow on placement estimates, and 7 ``ring_clk`` pins read
        205 ps at typical after routing, so sign-off's clocks check failed.
        The post-tree hook now sizes each tree buffer by the slew at its
-       pins (commit 2603e01, 41 buffers on B8's placement); not yet routed.
+       pins (commit 2603e01, 41 buffers on B8's placement), but on B8's
+       tree that left the five ``ring_clk`` nets at 0.28 to 0.34 ns at
+       slow, since their flip-flops lay 810 to 925 um from the driver and
+       the wire set the slew. The hook then feeds flip-flops more than
+       150 um from a driver whose pins exceed 150 ps at slow through a
+       chain of buffers (commit 08f83fb). Run R3 (runs/back_r3.rst): 12
+       chain buffers and 36 resized buffers, the worst clock pin at 90 ps
+       at typical and 151 ps at slow, and sign-off's clocks check passed.
    * - R18
      - moderate
      - Insertion delay was not derived. Twenty-four levels of the table's

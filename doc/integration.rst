@@ -196,7 +196,7 @@ Clocks, resets and budgets
      - 40 ns (25 MHz)
      - the ring node, scan chain 7
 
-.. list-table:: Clock arrival at the registers, run B8 (commit 1c29560), ns
+.. list-table:: Clock arrival at the registers, run R3 (release 1.2, layout of commit 08f83fb), ns
    :header-rows: 1
 
    * - clock
@@ -206,41 +206,45 @@ Clocks, resets and budgets
      - maximum
    * - ``clk``
      - slow
-     - 2.853
-     - 3.021
-     - 3.345
+     - 2.867
+     - 3.035
+     - 3.349
    * - ``clk``
      - typical
-     - 1.782
-     - 1.886
-     - 2.091
+     - 1.792
+     - 1.896
+     - 2.102
    * - ``clk``
      - fast
      - 
-     - 1.272
+     - 1.279
      - 
    * - ``ring_clk``
      - slow
-     - 1.037
-     - 1.080
-     - 1.216
+     - 1.033
+     - 1.118
+     - 1.599
    * - ``ring_clk``
      - typical
-     - 0.645
-     - 0.671
-     - 0.762
+     - 0.642
+     - 0.693
+     - 0.989
    * - ``ring_clk``
      - fast
      - 
-     - 0.447
+     - 0.460
      - 
 
 The arrivals are those of the clock's rising edge at the ports, with
 sign-off's extraction, in both modes alike. The fast corner's means are
 sign-off's, and its minimum and maximum were not read. The SRAMs take
 ``clk`` about 1.0 ns ahead of the mean at slow through a branch of their
-own. The port registers lie within 0.25 ns of the mean at slow (0.16 ns at
-typical, 0.12 ns at fast), and the port budgets count from the mean.
+own. The ``clk`` port registers lie within 0.26 ns of the mean at slow
+(0.16 ns at typical, 0.15 ns at fast), and the port budgets count from the
+mean. The ``ring_clk`` port registers lie within 0.48 ns of their mean at
+slow (0.30 ns at typical, 0.19 ns at fast), against a bound of 1.2 ns: the
+``ring_out_data`` flip-flops at the west edge take their clock through a
+chain of buffers from the ring tree and are its latest sinks.
 
 The two clocks are asynchronous. Their uncertainty is 0.25 ns for setup and
 0.05 ns for hold, and every cell and net is derated by 5% (0.95 early, 1.05
@@ -460,7 +464,8 @@ must see both.
 Power
 -----
 
-The power figures are those of run B8 (commit 1c29560) at the typical
+The power figures are those of run R3 (release 1.2, layout of commit
+08f83fb) at the typical
 corner (1.2 V, 25 C), with the activity of the testbench's workload run
 (``+test=workload``) annotated on every pin of the final netlist over its
 sustained phase alone: 38.4 us (216,381 to 254,773 ns) of three bands at
@@ -469,43 +474,43 @@ estimates each epoch, the requirements' peak load. The IR analysis scales
 the currents by 1.25. Release 1.1 (run R2) read 169.3 mW at the same load,
 63.0 mW of it in the clock network.
 
-.. list-table:: Power of run B8 at the sustained load (mW)
+.. list-table:: Power of run R3 at the sustained load (mW)
    :header-rows: 1
 
    * - group
      - sustained
      - 1.25 times
    * - clock
-     - 27.3
-     - 34.1
+     - 27.5
+     - 34.4
    * - sequential
      - 57.7
      - 72.1
    * - combinational
-     - 16.6
-     - 20.7
+     - 16.5
+     - 20.6
    * - macros
      - 32.0
      - 40.0
    * - total
-     - 133.5
-     - 166.9
+     - 133.7
+     - 167.1
 
-Of the total, 105.7 mW is internal power, 27.8 mW switching and 0.02 mW
+Of the total, 105.9 mW is internal power, 27.8 mW switching and 0.02 mW
 leakage. The macros' power is the kit's typical Liberty view of each SRAM.
 
-.. list-table:: Static IR drop of run B8 at the sustained load
+.. list-table:: Static IR drop of run R3 at the sustained load
    :header-rows: 1
 
    * - rail
      - sustained
      - 1.25 times
    * - ``VDD``
-     - 12.38 mV (1.03%)
-     - 15.47 mV
+     - 12.82 mV (1.07%)
+     - 16.02 mV
    * - ``VSS``
-     - 13.22 mV (1.10%)
-     - 16.53 mV
+     - 13.26 mV (1.11%)
+     - 16.58 mV
    * - limit
      - 19.2 mV (1.6%, the Drogue-SPM specification)
      - 24.0 mV (2%, the requirements)
@@ -513,13 +518,14 @@ leakage. The macros' power is the kit's typical Liberty view of each SRAM.
 The worst ``VSS`` point lies in the east part of the north band (x 1945
 um), which holds the ingress, the window and FFT stage 0 (the Drogue-SPM
 specification, section Floorplan), about 1.7 mm north of the supply pins,
-and the worst ``VDD`` point at x 1936, y 1263 um beside the east column;
-beside the supply pins the worst drop at 1.25 times the load is 5.95 mV on
+and the worst ``VDD`` point at x 1867, y 1263 um beside the east column;
+beside the supply pins the worst drop at 1.25 times the load is 5.96 mV on
 ``VDD`` and 7.69 mV on ``VSS``. At 1.25 times the load the worst current
-density is 0.34 of 70% of the technology LEF's DC limit, on a ``VDD``
+density is 0.40 of 70% of the technology LEF's DC limit, on a ``VDD``
 Metal1 rail. The worst strap, a ``VSS`` TopMetal1 strap just north of a
 pin's plate, reaches 0.13, and no via exceeds 0.17. The report's drop map
-of run B8 is ``runs/ir_drop_b8.png``. Run R2 dropped 17.0 mV (1.42%) on
+of run R3 is ``runs/ir_drop_r3.png`` (run B8 read 13.2 mV on ``VSS`` and
+0.34 of the density limit at 133.5 mW). Run R2 dropped 17.0 mV (1.42%) on
 ``VSS`` at its 169.3 mW, and release 1.0 (run R1), without the ``VSS``
 pins' TopMetal1 plates, 21.3 mV (1.78%).
 
@@ -540,22 +546,24 @@ without its Metal5 obstruction, a timing view as ``write_timing_model``
 writes it, one with a setup arc 0.2 ns longer and one with a hold arc 2 ps
 shorter, a chain order without one flop or with a ``clk`` flop listed in
 ``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
-faster, and a manifest of a folder without the GDS. All were refused on run
-R2.
+faster, and a manifest of a folder without the GDS. All were refused on
+runs R2 and R3.
 
 The views described here were built from the layout and sign-off results of
-run R2, release 1.1 (commit 72cfd19), on the frozen outline, with the
-derated timing views described below. ``make handoff HANDOFF_RUN=R2`` ended
-with ``HANDOFF PASS`` after 13 minutes. Release 1.0 (run R1, commit
-b64938b) gave the same figures in the abstract, chain order and constraints
-checks. Its layout lacks the ``VSS`` pins' TopMetal1 plates.
+run R3, release 1.2 (commit f5f638a, whose layout is that of 08f83fb), on
+the frozen outline, with the derated timing views described below. ``make
+handoff HANDOFF_RUN=R3`` ended with ``HANDOFF PASS`` after 12 minutes, and
+every self-test's broken copy was refused. Release 1.1 (run R2, commit
+72cfd19) passed the same checks with these scripts; its own views, written
+without derates, fail the timing view check at both corners. Release 1.0
+(run R1, commit b64938b) lacks the ``VSS`` pins' TopMetal1 plates.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
      - file
-     - check, and its result on run R2
+     - check, and its result on run R3 (release 1.2)
    * - layout
      - ``drogue_spm.gds``
      - Sign-off's DRC (the kit's main deck) and LVS passed. The extra decks
@@ -569,14 +577,15 @@ checks. Its layout lacks the ``VSS`` pins' TopMetal1 plates.
      - Read back with the technology LEF and compared pin by pin with the
        layout: size, every pin's direction, use and shapes, five ``VDD``
        and five ``VSS`` shapes on TopMetal2, and an obstruction on every
-       layer that the layout uses. Run R2 gave 252 pins (250 signal) on
-       2656 by 1978 um, with obstructions on Metal1 to TopMetal2.
+       layer that the layout uses. Run R3 gave 252 pins (250 signal) on
+       2656 by 1978 um, with obstructions on Metal1 to TopMetal2, as R2.
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
      - Derived from flat timing of the layout as sign-off times it and
-       compared with that timing port by port (below). On run R2 each
-       clocked port read between 5 and 23 fs less slack than flat timing,
-       at both corners, for setup and for hold.
+       compared with that timing port by port (below). On run R3 each of
+       the 246 clocked ports read between 7 and 21 fs less slack than flat
+       timing, at both corners, for setup and for hold, with the outputs
+       at 10 and at 50 fF (R2: 5 to 23 fs).
    * - netlist
      - ``drogue_spm.v``
      - The final netlist with the scan chains. The chain check and the scan
@@ -584,8 +593,8 @@ checks. Its layout lacks the ``VSS`` pins' TopMetal1 plates.
    * - chain order
      - ``drogue_spm_scan_chains.txt``
      - Traced in the layout database. Every flop's order and clock domain
-       matched the netlist and the order stitched at placement (10,444 flops
-       in the lengths of section Test mode).
+       matched the netlist and the order stitched at placement (R3: 10,460
+       flops, seven chains of 1,478 and one of 114).
    * - parasitics
      - ``drogue_spm_slow.spef``, ``drogue_spm_fast.spef``
      - The ECO stage's extraction, with capacitance at 1.12 and 0.88 times
@@ -674,10 +683,12 @@ On the views of release 1.1 the check failed at both corners and at both
 loads. Of the 246 clocked ports, 242 read more slack than flat timing, and
 ``rec_data[63:60]`` have no path. The largest differences are given below,
 with the port. The resets read up to 0.962 ns more (``rst_n`` at slow). The
-derated views of run R2 read the same differences at 50 fF as at 10 fF.
+derated views of runs R2 and R3 read the same differences at 50 fF as at
+10 fF.
 
-.. list-table:: Timing views against flat timing, run R2 (view minus flat
-   timing, largest and smallest over the clocked ports)
+.. list-table:: Timing views against flat timing (view minus flat timing,
+   largest and smallest over the clocked ports): release 1.1's views on run
+   R2's layout, the derated views on run R2's and on run R3's (release 1.2)
    :header-rows: 1
 
    * - views
@@ -692,20 +703,30 @@ derated views of run R2 read the same differences at 50 fF as at 10 fF.
      - fast
      - +0.201 ns (``ring_in_valid``)
      - +0.095 ns (``ch_data[0]``)
-   * - derated
+   * - derated, R2
      - slow
      - -5 to -23 fs
      - -10 to -20 fs
-   * - derated
+   * - derated, R2
      - fast
      - -8 to -21 fs
      - -10 to -20 fs
+   * - derated, R3
+     - slow
+     - -9 to -21 fs
+     - -9 to -21 fs
+   * - derated, R3
+     - fast
+     - -7 to -21 fs
+     - -10 to -20 fs
 
-Flat timing in the hand-off matches sign-off's timing of run R2. Its worst
+Flat timing in the hand-off matches sign-off's timing of run R3. Its worst
 slacks in ``func`` equal those of sign-off's report to the last digit, setup
-+0.009895 ns (``ch_data[20]`` to ``u_consist.u_seeded.group[13]``) and hold
-+0.056047 ns at slow, and +2.411589 ns and +0.054191 ns at fast. Each of the
-87 outputs read sign-off's slack within 0.01 ps. Sign-off lists each
++0.196288 ns (``rec_ready`` to ``u_consist.u_record_queue.data[3]``) and
+hold +0.061114 ns at slow, and +2.473897 ns and +0.054272 ns at fast; on
+run R2 they were +0.009895 ns (``ch_data[20]``), +0.056047 ns, +2.411589 ns
+and +0.054191 ns. On run R2 each of the 87 outputs read sign-off's slack
+within 0.01 ps, which was not read again on R3. Sign-off lists each
 endpoint with its worst path, so an input appears there only where it
 starts that path. No input read more slack than the least that sign-off
 lists for it (within 0.01 ps), and all but one input in setup and up to
@@ -727,9 +748,10 @@ The chip level must allow for the following:
   chip level times the resets against a propagated clock.
 * The views contain the block's derate. A chip-level derate on the block's
   instance counts it twice.
-* ``ch_data`` keeps only 0.010 ns of setup slack at slow, in the views as in
-  flat timing, so the chip must deliver it within its 4.2 ns budget with no
-  more.
+* The least setup slack at a port is ``rec_ready``'s, +0.196 ns at slow in
+  release 1.2, in the views as in flat timing, so the chip must deliver it
+  within its budget with no more than that to spare. ``ch_data`` keeps
+  +1.016 ns (release 1.1: +0.010 ns within its 4.2 ns budget).
 
 The chain order file begins with two comment lines. Each chain then has a
 header line, ``chain N scan_in[N] scan_out[N] length L``, followed by one
@@ -747,7 +769,7 @@ the clock pin of a register of the hand-off netlist, the one nearest the
 mean arrival of its clock at that corner, so each corner has a file of its
 own. The header gives the mode, the corner and the generator.
 
-.. list-table:: Worst slacks with the standalone constraints, run R2 (ns)
+.. list-table:: Worst slacks with the standalone constraints, run R3 (ns)
    :header-rows: 1
 
    * - mode
@@ -756,24 +778,24 @@ own. The header gives the mode, the corner and the generator.
      - hold
    * - ``func``
      - slow
-     - +0.010
-     - +0.056
+     - +0.196
+     - +0.061
    * - ``func``
      - fast
-     - +2.452
-     - +0.051
+     - +2.513
+     - +0.058
    * - ``shift``
      - slow
-     - +3.767
-     - +0.142
+     - +3.998
+     - +0.208
    * - ``shift``
      - fast
-     - +6.656
-     - +0.051
+     - +6.682
+     - +0.058
 
 These are read with the hand-off parasitics, the ECO stage's extraction.
-Sign-off, on its own extraction of the same layout, read +0.010 ns setup
-and +0.056 ns hold in ``func`` at slow, and +2.412 ns and +0.054 ns at
-fast. The difference at fast (40 ps of setup, 3 ps of hold) has not been
-traced. It does not reach the timing views, which follow sign-off's
+Sign-off, on its own extraction of the same layout, read +0.196 ns setup
+and +0.061 ns hold in ``func`` at slow, and +2.474 ns and +0.054 ns at
+fast. The difference at fast (39 ps of setup, 4 ps of hold; on run R2 40
+and 3 ps) has not been traced. It does not reach the timing views, which follow sign-off's
 extraction.

@@ -66,8 +66,8 @@ leave the design 70% over the plan. The kit has no 128-deep SRAM either, so
 at 128 points the window, bin-average and floor memories would stay at their
 256-word macros and half empty. The length is therefore fixed at 256.
 Later RTL changes brought the count up, and sign-off's size check counts
-63,705 logic cells, buffers and ties aside, at run B8's synthesis (64,025 at
-run R2's).
+63,705 logic cells, buffers and ties aside, at the synthesis of release 1.2
+(run R3, the same as run B8's) and 64,025 at release 1.1's (run R2).
 
 Notation
 ~~~~~~~~
@@ -1175,5 +1175,8 @@ The smaller clock tree (section Clock tree) lowers the peak. Run B8 read
 133.5 mW at the sustained load (clock 27.3, sequential 57.7, combinational
 16.6, macros 32.0), 111.2 mA a rail, and the grid as sized here gives
 10.9 mV on ``VDD`` and 12.7 mV on ``VSS`` at that current, against the
-12.4 mV and 13.2 mV that B8 measured. The power grid script's notes give
-the same derivation at B8's current.
+12.4 mV and 13.2 mV that B8 measured. Release 1.2 (run R3) read 133.7 mW
+(clock 27.5), 111.4 mA a rail: the same estimates to 0.1 mV, against the
+12.8 mV and 13.3 mV measured (1.07% and 1.11%). The power grid script's
+notes give the derivation at B8's current in the release commit and at
+R3's after it.

@@ -285,3 +285,13 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.38
      - 51.6%
+   * - R3
+     - 08f83fb
+     - make signoff from a clean clone, with chains of buffers to the ring_clk flip-flops far from their tree buffer and tree buffers sized by slew (runs/back_r3.rst); every check passed but record (runs/signoff.csv held B8's figures, excepted endpoints 4654 against 4656), recorded from this build as f5f638a; 133.7 mW, clock network 27.5 mW, clock-pin slew 90 ps
+     - +0.196
+     - 0
+     - +0.061 slow, +0.054 fast
+     - 0
+     - 0 (main deck)
+     - 1.38
+     - 51.7%

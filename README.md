@@ -8,37 +8,41 @@ correlator bank's 64 C/N0 estimates against them, returning an 8-bit alarm
 vector and a 64-bit record per batch. Configuration rides the chip's register
 ring. It is one flat block, `drogue_spm`, in IHP SG13G2 with a 120 MHz core
 clock, 14 SRAM macros and about 64,000 logic cells (sign-off's size check
-counts 63,705 at run B8's synthesis and 64,025 at release 1.1's, run R2,
-buffers and ties aside; some 89,000 standard cells after routing), on a die of 2656 x 1978 um, built from SystemVerilog
-RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
+counts 63,705 at release 1.2's synthesis, run R3, and 64,025 at release
+1.1's, run R2, buffers and ties aside; some 89,000 standard cells after
+routing), on a die of 2656 x 1978 um, built from SystemVerilog RTL with
+OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-[![routed layout of run B8](runs/routed_b8_small.png)](runs/routed_b8.png)
+[![routed layout of run R3, release 1.2](runs/routed_r3_small.png)](runs/routed_r3.png)
 
-**Release 1.1 is commit 72cfd19 (tag `v1.1`), and it is signed off.**
-`make signoff` from a clean clone of that commit, `build/` linked to an
-empty cache folder, gave **SIGNOFF PASS** on the frozen outline with every
-one of the project's own scripts passing (run R2, `runs/back_r2.rst`);
-`signoff run signoff/drogue_spm.toml --release` on the same build gave
-SIGNOFF PASS (29 passed, nothing open), and `make handoff HANDOFF_RUN=R2`
-gave HANDOFF PASS. Release 1.0 (commit b64938b, tag `v1.0`, run R1,
-`runs/back_r1.rst`) had the same verdicts, but at the sustained load its
-`VSS` drop is 1.78%, over the 1.6% limit (`runs/peak_r1.rst`), so it does
-not meet the static drop requirement at peak power.
+| release | commit | run | verdicts |
+|---|---|---|---|
+| 1.2 | f5f638a (tag `v1.2`) | R3 (`runs/back_r3.rst`) | `make signoff` SIGNOFF PASS (29 passed) with every own script passing; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
+| 1.1 | 72cfd19 (tag `v1.1`) | R2 (`runs/back_r2.rst`) | SIGNOFF PASS; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
+| 1.0 | b64938b (tag `v1.0`) | R1 (`runs/back_r1.rst`) | the same verdicts as 1.1, but at the sustained load its `VSS` drop is 1.78%, over the 1.6% limit (`runs/peak_r1.rst`) |
 
-**Release 1.2 is not made yet, and the current main is not signed off.**
-It recovers the clock network's power on the same outline: tree buffers by
-level (`sg13g2_buf_4` leaves, `sg13g2_buf_8` inner levels) without dummy
-loads, a wider channel and a placement rule that keep each FFT stage on one
-side of every macro, the consistency unit's seeded-flag lookup from one-hot
+**Release 1.2 is commit f5f638a (tag `v1.2`), and it is signed off.** It
+recovers the clock network's power on release 1.1's outline, RTL function
+and limits: tree buffers by level (`sg13g2_buf_4` leaves, `sg13g2_buf_8`
+inner levels) without dummy loads, chains of buffers to flip-flops far
+from their tree buffer, tree buffers sized by the slew at their pins, a
+wider channel and a placement rule that keep each FFT stage on one side of
+every macro, the consistency unit's seeded-flag lookup from one-hot
 identifier registers, and hand-off timing views derived from sign-off's
-derated timing. Run B8 (`runs/back_b8.rst`: `make final` and the whole
-sign-off from a clean clone of commit 1c29560) met every target of the job
-but two and gave **SIGNOFF FAIL** on one check: 7 `ring_clk` clock pins at
-205 ps at typical, over the 150 ps limit. Commit 2603e01 sizes the tree's
-buffers by the slew at their pins and raises the ECO stage's hold margin
-for the fast-corner hold of 0.0486 ns; it has been run through the clock
-tree stage only, and the release run from a clean checkout has not been
-made.
+derated timing. Run R3 (`runs/back_r3.rst`) ran `make signoff` from a clean clone of
+commit 08f83fb, `build/` linked to an empty cache folder: every sign-off
+check and every own script passed but sign-off's record check, since
+`runs/signoff.csv` held run B8's figures and the endpoints under
+exceptions had gone from 4656 to 4654. The file was recorded from that
+build and committed as f5f638a, which differs from 08f83fb in that file
+and in the documents' text alone. `make signoff` in the same clone,
+checked out at f5f638a, found the flow stages up to date but the GDS
+merge, which it ran again from the same final database, then ran the whole
+sign-off and the own scripts again, and gave **SIGNOFF PASS** (29 passed)
+with every own script passing; `signoff run signoff/drogue_spm.toml
+--release` on that build gave SIGNOFF PASS (29 passed, nothing open), and
+`make handoff HANDOFF_RUN=R3` gave HANDOFF PASS. Every target of the
+release's job is met (below).
 
 ## Targets and results
 
@@ -46,53 +50,67 @@ Figures are sign-off's, at slow, 1.08 V, 125 C with 5% OCV unless the row
 says otherwise, power at typical over the workload's sustained phase.
 Release 1.0 had the timing, area and scan figures of release 1.1.
 
-| target | requirement | release 1.1: run R2, 72cfd19 | run B8, 1c29560 |
+| target | requirement | release 1.1: run R2, 72cfd19 | release 1.2: run R3, layout of 08f83fb |
 |---|---|---|---|
-| core clock | 120 MHz, setup met in func and shift | +0.010 ns (func), +3.767 ns (shift) | +0.137 ns (func), +3.896 ns (shift) |
-| channel input | every path from `ch_data` at least +0.3 ns (release 1.2) | +0.010 ns | +0.723 ns |
-| hold | met at slow, typical and fast; at least +0.05 ns (release 1.2) | +0.056 / +0.088 / +0.054 ns | +0.112 / +0.091 / **+0.0486** ns |
+| core clock | 120 MHz, setup met in func and shift | +0.010 ns (func), +3.767 ns (shift) | +0.196 ns (func, `rec_ready`), +3.998 ns (shift) |
+| channel input | every path from `ch_data` at least +0.3 ns (release 1.2) | +0.010 ns | +1.016 ns |
+| hold | met at slow, typical and fast; at least +0.05 ns (release 1.2) | +0.056 / +0.088 / +0.054 ns | +0.061 / +0.078 / +0.054 ns |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met in both modes | met in both modes |
-| clock | clock-pin slew at most 150 ps at typical, port registers near the mean arrival | 114 ps; port skew 0.29 ns | **205 ps** on 7 `ring_clk` pins; port skew 0.25 ns |
-| clock power | at most 42 mW (release 1.2) | 63.0 mW | 27.3 mW |
-| power | reported, peak = sustained workload; at most 150 mW (release 1.2) | 169.3 mW (clock 63.0, sequential 57.9, combinational 16.5, macros 32.0) | 133.5 mW (clock 27.3, sequential 57.7, combinational 16.6, macros 32.0) |
-| clock tree | (release 1.2: read by class and level) | 4,211 cells, 0.148 mm2, mean arrival 2.712 ns | 2,937 cells, 0.055 mm2, mean arrival 3.021 ns |
-| outline | die 2656 x 1978 um, fixed at RTL freeze | 53.4% routed (1.473 mm2, 90,086 cells) | 51.6% routed (1.380 mm2, 88,537 cells) |
+| clock | clock-pin slew at most 150 ps at typical, port registers near the mean arrival | 114 ps; port skew 0.29 ns (`clk`), 0.04 ns (`ring_clk`) | 90 ps; port skew 0.26 ns (`clk`, bound 0.5), 0.48 ns (`ring_clk`, bound 1.2) |
+| clock power | at most 42 mW (release 1.2) | 63.0 mW | 27.5 mW |
+| power | reported, peak = sustained workload; at most 150 mW (release 1.2) | 169.3 mW (clock 63.0, sequential 57.9, combinational 16.5, macros 32.0) | 133.7 mW (clock 27.5, sequential 57.7, combinational 16.5, macros 32.0) |
+| clock tree | (release 1.2: read by class and level) | 4,211 cells, 0.148 mm2; mean arrival 2.712 / 1.732 / 1.202 ns at slow / typical / fast; skew 0.41 ns | 2,949 cells, 0.056 mm2; mean arrival 3.035 / 1.896 / 1.279 ns; skew 0.57 ns (`runs/tree_r3.rst`) |
+| outline | die 2656 x 1978 um, fixed at RTL freeze | 53.4% routed (1.473 mm2, 90,086 cells) | 51.7% routed (1.382 mm2, 88,573 cells) |
 | alarm latency | at most 73 cycles | 71 cycles | 71 cycles |
 | spectrum refresh | every 768 cycles | 768 cycles | 768 cycles |
-| static IR drop | 1.6% per rail at peak power (2% at 1.25 times it) | VSS 1.42% (17.0 mV), VDD 1.19% | VSS 1.10% (13.2 mV), VDD 1.03% (12.4 mV) |
-| current density | under 70% of the LEF DC limit at 1.25 times peak power | worst 0.44 of that limit (Metal1 rail) | worst 0.34 of that limit (Metal1 rail, VDD) |
+| static IR drop | 1.6% per rail at peak power (2% at 1.25 times it) | VSS 1.42% (17.0 mV), VDD 1.19% | VSS 1.11% (13.3 mV), VDD 1.07% (12.8 mV); at 1.25 times 16.6 and 16.0 mV |
+| current density | under 70% of the LEF DC limit at 1.25 times peak power | worst 0.44 of that limit (Metal1 rail) | worst 0.40 of that limit (`VDD` Metal1 rail) |
+
+The job's targets for release 1.2 were all met on run R3: clock network at
+most 42 mW (27.5), block at most 150 mW (133.7), setup at least +0.010 ns
+(+0.196), every path from `ch_data` at least +0.3 ns (+1.016), hold at
+least +0.05 ns at every corner (+0.054 at fast, the least), clock-pin slew
+at most 150 ps at typical (90), port skew, drop and current density inside
+their bounds, the die unchanged. The SRAM power (32.0 mW) and the drop and
+current density that draw it rest on the kit's typical Liberty view of
+each macro, the only corner at which the power check reads power. Run B8
+(`runs/back_b8.rst`, 1c29560), the first build of the planned tree, missed
+two of them: 205 ps on 7 `ring_clk` clock pins at typical, and +0.0486 ns
+of hold at fast.
 
 ## Verification
 
 | check | result | run |
 |---|---|---|
-| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | R2, B8 |
-| coverage | 99.84% of lines, 99.16% of branches | R2, B8 |
-| mutants | 93.3% of the draw, 95% in control logic; in B8's draw survivors 16 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only) | R2, B8; `tb/README.rst` |
-| equivalence, RTL match, structure, crossings | pass | R2, B8 |
-| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R2, B8 |
-| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals | pass | R2, B8 |
-| clocks | R2 pass; B8 fail, clock-pin slew 205 ps on 7 `ring_clk` pins at typical | R2, B8 |
-| record | R2 pass (20 of 20); B8 recorded `runs/signoff.csv` (18 figures) | R2, B8 |
+| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | R2, R3 |
+| coverage | 99.84% of lines, 99.16% of branches | R2, R3 |
+| mutants | 93.3% of the draw, 95% in control logic; in B8's draw survivors 16 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only) | R2, R3, B8; `tb/README.rst` |
+| equivalence, RTL match, structure, crossings | pass | R2, R3 |
+| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R2, R3 |
+| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals | pass | R2, R3 |
+| clocks | pass; B8 failed, clock-pin slew 205 ps on 7 `ring_clk` pins at typical | R2, R3; B8 |
+| record | R3 on 08f83fb: fail on one figure (excepted endpoints 4654, B8's file 4656); recorded from R3's build as f5f638a; f5f638a on R3's build: pass, 20 of 20 | R3 |
 | lock | `signoff lock` in the project's folder: LOCK PASS, the testbench and test cases included | this commit |
-| scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | R2, B8 |
-| four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, B8; B7 |
-| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R2, B8; B3 |
-| IR report and layout report | pass; B8's worst drop 16.5 mV on VSS at 1.25 times the sustained load (13.2 mV at it, limit 24.0 mV), worst current density 0.34 of the limit on a Metal1 rail (R2: 21.2 mV, 0.44) | R2, B8 |
-| hand-off views | R2: HANDOFF PASS with the derated views (this commit's scripts); R2's own views fail the new check at both corners; B8: `make handoff HANDOFF_RUN=B8` HANDOFF PASS, every clocked port 9 to 21 fs below flat timing at both corners | R2, B8 |
-| release bars | `signoff run signoff/drogue_spm.toml --release` on run R2's build: SIGNOFF PASS, 29 passed (R1's build: SIGNOFF PASS); not run on B8 | R2, R1 |
-| floorplan and scan targets | 23 of 23 items of the layout check on B8's placement, `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
+| scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | R2, R3 |
+| four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, R3; B7 |
+| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R2, R3; B3 |
+| IR report and layout report | pass; R3's worst drop 16.6 mV on VSS at 1.25 times the sustained load (13.3 mV at it, limit 24.0 mV), worst current density 0.40 of the limit on a `VDD` Metal1 rail (R2: 21.2 mV, 0.44) | R2, R3 |
+| hand-off views | R3: `make handoff HANDOFF_RUN=R3` HANDOFF PASS, each of the 246 clocked ports 7 to 21 fs below flat timing as sign-off times it, at both corners and both loads; R2's layout: HANDOFF PASS with these scripts; R2's own views fail the check at both corners | R3, R2 |
+| release bars | `signoff run signoff/drogue_spm.toml --release` on run R3's build at f5f638a: SIGNOFF PASS, 29 passed; on R2's and R1's builds: SIGNOFF PASS | R3, R2, R1 |
+| floorplan and scan targets | 23 of 23 items of the layout check on B8's placement (R3's is the same), `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
 
 ## What is open
 
-- Release 1.2 is not made. Its release run (`make signoff` from a clean
-  checkout, `--release` and `make handoff`) waits for commit 2603e01's
-  clock-tree sizing to be routed; B8 failed sign-off's clock-pin slew on
-  7 `ring_clk` pins (205 ps at typical) and the job's fast-corner hold
-  target by 1.4 ps (0.0486 against 0.05 ns).
-- The smaller tree is 0.31 ns later at slow than release 1.1's (mean
-  arrival 3.021 ns), and the clock skew is 0.49 ns; the port budgets follow
-  the mean, and the port skew fell to 0.25 ns.
+- The chained `ring_clk` flip-flops are the ring clock's latest sinks:
+  its port skew rose from 0.04 ns (R2) to 0.48 ns at slow, inside the
+  1.2 ns bound, and the worst `ring_clk` clock pin reads 151 ps at slow
+  (90 ps at typical, where sign-off's limit applies).
+- The smaller tree is 0.32 ns later at slow than release 1.1's (mean
+  arrival 3.035 ns against 2.712), and the clock skew is 0.57 ns (R2:
+  0.41); the port budgets follow the mean, and the `clk` port skew fell
+  to 0.26 ns. Inner tree nets of 470 to 820 um that feed leaf buffers
+  read up to 0.39 ns of slew at slow on the placement estimate; sign-off
+  judges clock pins only, and those nets were not measured after routing.
 - The tree builder has no command that resizes the tree's buffers once
   routing estimates exist; the flow sizes them by the slew at their pins
   on the placement estimate after the tree, and the routed runs measure
@@ -103,19 +121,22 @@ Release 1.0 had the timing, area and scan figures of release 1.1.
   Slt.c.TM2, the one extra rule that B1 found broken, and the supply pins
   are 30 um wide.
 - The layout has no metal or active fill, and the kit's density rules were
-  not checked (sign-off's note on runs R1, R2 and B8: density was not
+  not checked (sign-off's note on runs R1, R2, B8 and R3: density was not
   checked). Fill and the density check are left to the chip level.
 - The hand-off timing views were checked against flat timing at 10 and
   50 fF on the outputs; at 100 fF their clock-to-output reads up to 3.1 ps
-  more slack than flat timing (read once at slow), and the scaled insertion
-  delays and other tools' reading of the early and late output arcs were
-  not checked.
+  more slack than flat timing (read once at slow, on an earlier layout),
+  and the scaled insertion delays and other tools' reading of the early
+  and late output arcs were not checked.
 - Peak power is read over the workload run's sustained phase, 38.4 us of
   full-rate traffic, from a simulation without cell delays: glitch power
   is left out, and the IR analysis is static, with no dynamic drop. The
   project's IR report scales the load by 1.25, as the requirements ask.
 - The SRAM power (32.0 mW) is the kit's typical Liberty view of each macro,
   the only corner at which the power check reads power.
+- `flow/pdn.tcl`'s sizing notes in the release commit are derived at run
+  B8's 133.5 mW, 0.2 mW under the release run's 133.7 mW; the notes after
+  the release are derived at R3's figure.
 
 Each run's record in `runs/` gives the tool's lines, the diagnosis and the
 fix; `runs/runs.rst` is the table of runs.
