@@ -99,8 +99,32 @@ of hold at fast.
 | release bars | `signoff run signoff/drogue_spm.toml --release` on run R3's build at f5f638a: SIGNOFF PASS, 29 passed; on R2's and R1's builds: SIGNOFF PASS | R3, R2, R1 |
 | floorplan and scan targets | 23 of 23 items of the layout check on B8's placement (R3's is the same), `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
 
+## What is closed in release 1.2
+
+- The clock network: 27.5 mW against release 1.1's 63.0 mW, the block at
+  133.7 mW against 169.3, read by class and level in `runs/tree_r3.rst`
+  and planned in the specification (section Clock tree).
+- The FFT stage-4 straddle of `u_avg0`: a 120 um channel under `u_delay3`
+  and a placement rule keep each FFT stage on one side of every macro,
+  and the layout check's `fft_stage_sides` item fails on R2's placement
+  and on a planted straddle.
+- The hand-off timing views are derived from sign-off's derated flat
+  timing; the check holds every clocked port within 50 ps of that timing
+  and never on the optimistic side, and fails on release 1.1's views.
+- The channel input: every path from `ch_data` keeps +1.016 ns at slow
+  (release 1.1: +0.010 ns), from the consistency unit's one-hot
+  identifier registers, with function and alarm latency unchanged.
+- `runs/signoff.csv` is recorded from the release run's build.
+- The power grid script's sizing notes are derived at run B8's 133.5 mW in
+  the release commit and at the release run's 133.7 mW after it.
+- The cell count quoted is sign-off's (63,705 logic cells, size check).
+
 ## What is open
 
+- CI runs the RTL checks beside the flow through placement, every check
+  kept, but it is still over its 20-minute aim: its last landed run took
+  1290 s (21.5 minutes), and a rehearsal of the release records on a
+  machine busy with two flow runs took 24.5 minutes.
 - The chained `ring_clk` flip-flops are the ring clock's latest sinks:
   its port skew rose from 0.04 ns (R2) to 0.48 ns at slow, inside the
   1.2 ns bound, and the worst `ring_clk` clock pin reads 151 ps at slow
