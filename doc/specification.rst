@@ -610,6 +610,10 @@ no clock pin stayed over 150 ps at slow on the placement estimate; those
 flip-flops arrive up to 0.37 ns later than before, well inside the
 ``ring_clk`` port skew bound of 1.2 ns. After the chains, a tree buffer
 whose pins still see more than 150 ps at slow takes the next larger size.
+Release 1.2 (run R3) built the same five chains and resized 36 buffers; its
+worst clock pin read 90 ps at typical after routing (151 ps at slow), the
+``ring_clk`` port skew 0.48 ns at slow, and the clock network 27.5 mW
+against the plan's 28.5 mW (runs/tree_r3.rst).
 
 The SRAMs are clocked ahead of their channel registers by
 ``MACRO_CLOCK_LEAD``, 0.9 ns at the slow corner. Their 24 clock pins are
