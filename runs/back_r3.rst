@@ -188,3 +188,21 @@ times it, for setup and hold at both corners and both loads. Every
 self-test's broken copy was refused. Sign-off's lock check is not
 applicable in the clone, which has no lock folder beside it; ``signoff
 lock`` in the project's own folder gives LOCK PASS.
+
+Run R4: make signoff from a clean clone of f5f638a
+--------------------------------------------------
+
+Run R4 ran ``make signoff`` in a clean clone of the release commit
+f5f638a, with ``build/`` linked to another empty cache folder, from 08:00
+to 10:48 (8 threads, beside the second sign-off of R3 until 08:52 and
+the release bars and hand-off of R3 until 09:37). No file was changed or
+pulled into the clone. Its final database (``6_final.odb``) and netlist
+(``6_final.v``) are byte for byte those of R3, and sign-off gave::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS drogue_spm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with every one of its 99 figures equal to R3's but the RTL simulation's
+run time. Every own script passed, as on R3, and the IR report read the
+same figures. The release bars and the hand-off were not run again on
+R4's build: they ran on R3's, whose layout is the same.

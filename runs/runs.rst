@@ -295,3 +295,13 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.38
      - 51.7%
+   * - R4
+     - f5f638a (release 1.2)
+     - make signoff from a clean clone of the release commit (runs/back_r3.rst); SIGNOFF PASS, 29 passed, every own script passing; final database and netlist byte for byte R3's; --release and make handoff on R3's build at this commit: SIGNOFF PASS, HANDOFF PASS
+     - +0.196
+     - 0
+     - +0.061 slow, +0.054 fast
+     - 0
+     - 0 (main deck)
+     - 1.38
+     - 51.7%

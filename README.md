@@ -17,7 +17,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 | release | commit | run | verdicts |
 |---|---|---|---|
-| 1.2 | f5f638a (tag `v1.2`) | R3 (`runs/back_r3.rst`) | `make signoff` SIGNOFF PASS (29 passed) with every own script passing; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
+| 1.2 | f5f638a (tag `v1.2`) | R3 and its repeat R4 (`runs/back_r3.rst`) | `make signoff` SIGNOFF PASS (29 passed) with every own script passing; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
 | 1.1 | 72cfd19 (tag `v1.1`) | R2 (`runs/back_r2.rst`) | SIGNOFF PASS; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
 | 1.0 | b64938b (tag `v1.0`) | R1 (`runs/back_r1.rst`) | the same verdicts as 1.1, but at the sustained load its `VSS` drop is 1.78%, over the 1.6% limit (`runs/peak_r1.rst`) |
 
@@ -41,8 +41,12 @@ merge, which it ran again from the same final database, then ran the whole
 sign-off and the own scripts again, and gave **SIGNOFF PASS** (29 passed)
 with every own script passing; `signoff run signoff/drogue_spm.toml
 --release` on that build gave SIGNOFF PASS (29 passed, nothing open), and
-`make handoff HANDOFF_RUN=R3` gave HANDOFF PASS. Every target of the
-release's job is met (below).
+`make handoff HANDOFF_RUN=R3` gave HANDOFF PASS. Run R4, `make signoff`
+from a clean clone of f5f638a with `build/` linked to another empty cache
+folder, gave SIGNOFF PASS (29 passed) with every own script passing, a
+final database and netlist byte for byte R3's and every sign-off figure
+equal to R3's; the release bars and the hand-off were not run again on its
+build. Every target of the release's job is met (below).
 
 ## Targets and results
 
