@@ -93,7 +93,7 @@ of hold at fast.
 | DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R2, R3 |
 | sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals | pass | R2, R3 |
 | clocks | pass; B8 failed, clock-pin slew 205 ps on 7 `ring_clk` pins at typical | R2, R3; B8 |
-| record | R3 on 08f83fb: fail on one figure (excepted endpoints 4654, B8's file 4656); recorded from R3's build as f5f638a; f5f638a on R3's build: pass, 20 of 20 | R3 |
+| record | R3 on 08f83fb: fail on one figure (excepted endpoints 4654, B8's file 4656); recorded from R3's build as f5f638a; f5f638a on R3's build and in R4: pass, 20 of 20 | R3, R4 |
 | lock | `signoff lock` in the project's folder: LOCK PASS, the testbench and test cases included | this commit |
 | scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | R2, R3 |
 | four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, R3; B7 |
