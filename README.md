@@ -127,8 +127,9 @@ of hold at fast.
 
 - CI runs the RTL checks beside the flow through placement, every check
   kept, but it is still over its 20-minute aim: its last landed run took
-  1290 s (21.5 minutes), and a rehearsal of the release records on a
-  machine busy with two flow runs took 24.5 minutes.
+  1290 s (21.5 minutes), a rehearsal of the release records on a machine
+  busy with two flow runs 24.5 minutes, and one on an idle machine
+  21.6 minutes.
 - The chained `ring_clk` flip-flops are the ring clock's latest sinks:
   its port skew rose from 0.04 ns (R2) to 0.48 ns at slow, inside the
   1.2 ns bound, and the worst `ring_clk` clock pin reads 151 ps at slow
