@@ -54,9 +54,15 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_hier.tcl
 # buffering scan_en and the enables, which reach their test and gate pins.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# outline, fixed at RTL freeze; every script reads the boxes from the database
-export DIE_AREA = 0 0 2656 1978
-export CORE_AREA = 10 10 2646 1968
+# Outline of release 1.3: 53.5% utilization of release 1.2's routed
+# standard cells and the macros (Drogue-SPM specification, section
+# Floorplan). The die is changed here and only here: the core keeps the
+# margin on every side, the layout check reads the same two lines, and
+# every hook and report reads the boxes from the database.
+OUTLINE_DIE = 2656 1908
+OUTLINE_MARGIN = 10
+export DIE_AREA = 0 0 $(OUTLINE_DIE)
+export CORE_AREA = $(OUTLINE_MARGIN) $(OUTLINE_MARGIN) $(shell echo $$(( $(word 1,$(OUTLINE_DIE)) - $(OUTLINE_MARGIN) )) $$(( $(word 2,$(OUTLINE_DIE)) - $(OUTLINE_MARGIN) )))
 
 # floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

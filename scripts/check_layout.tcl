@@ -47,6 +47,21 @@ set die [$block getDieArea]
 set core_area [expr { double($core_ux - $core_lx) * ($core_uy - $core_ly) / $dbu / $dbu }]
 set results $::env(CHECK_RESULTS)
 
+# the planned outline, from the two lines of the flow configuration that
+# set it
+proc planned_outline { } {
+  set stream [open [file join $::flow_dir config.mk]]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^OUTLINE_DIE = ([0-9.]+) ([0-9.]+)\s*$} $text -> width height] } {
+    error "no OUTLINE_DIE line in flow/config.mk"
+  }
+  if { ![regexp -line {^OUTLINE_MARGIN = ([0-9.]+)\s*$} $text -> margin] } {
+    error "no OUTLINE_MARGIN line in flow/config.mk"
+  }
+  return [list $width $height $margin]
+}
+
 proc um { value } {
   return [format "%.2f" [flow_um $value]]
 }
@@ -62,7 +77,8 @@ judge settings {
     }
     source $file
   }
-  set want [dict create CORNERS "slow fast" NUM_CORES 8 DIE_AREA "0 0 2656 1978" \
+  lassign [planned_outline] plan_w plan_h plan_margin
+  set want [dict create CORNERS "slow fast" NUM_CORES 8 DIE_AREA "0 0 $plan_w $plan_h" \
     MAX_ROUTING_LAYER TopMetal1 ABC_AREA 1 REMOVE_ABC_BUFFERS 1]
   set wrong {}
   dict for {name value} $want {
@@ -85,9 +101,17 @@ judge outline {
   set die_h [flow_um [$die dy]]
   set core_w [flow_um [expr { $core_ux - $core_lx }]]
   set core_h [flow_um [expr { $core_uy - $core_ly }]]
-  # the core snaps to whole sites and rows, 0.48 by 3.78 um
-  set ok [expr { $die_w == 2656.0 && $die_h == 1978.0 && abs($core_w - 2636.0) < 0.48 && abs($core_h - 1958.0) < 3.78 }]
-  item outline $ok "die $die_w x $die_h, core $core_w x $core_h um"
+  lassign [planned_outline] plan_w plan_h plan_margin
+  # the core starts at the margin and snaps to whole sites and rows, 0.48
+  # by 3.78 um; the aspect stays at most 1.5:1
+  set plan_core_w [expr { $plan_w - 2 * $plan_margin }]
+  set plan_core_h [expr { $plan_h - 2 * $plan_margin }]
+  set aspect [expr { max($die_w, $die_h) / min($die_w, $die_h) }]
+  set ok [expr { $die_w == $plan_w && $die_h == $plan_h && [flow_um $core_lx] == $plan_margin
+    && [flow_um $core_ly] == $plan_margin && $core_w <= $plan_core_w && $plan_core_w - $core_w < 0.48
+    && $core_h <= $plan_core_h && $plan_core_h - $core_h < 3.78 && $aspect <= 1.5 }]
+  item outline $ok [format "die %s x %s (planned %s x %s), core %s x %s um from (%s, %s) (planned %s x %s with a %s um margin), aspect %.2f:1" \
+    $die_w $die_h $plan_w $plan_h $core_w $core_h [flow_um $core_lx] [flow_um $core_ly] $plan_core_w $plan_core_h $plan_margin $aspect]
 }
 
 # utilization, cells and macros over the core. Accepted at placement: 48

@@ -80,9 +80,10 @@ max = 768
 figure = "bench_max_alarm_latency_cycles"
 max = 73
 
-# outline fixed at RTL freeze: 53% utilization of the first routed run's standard-cell area and the macros,
-# die 2656 x 1978 um (1.34:1)
+# outline of release 1.3 (area recovery): 53% to 54% utilization (standard cells and macros over the core)
+# of release 1.2's routed standard cells (1.382 mm2) and the macros (1.280 mm2), with a 10 um margin round
+# the core; release 1.0 to 1.2 used a die of 2656 x 1978 um
 [[goal]]
 figure = "die_area_um2"
-min = 5250000
-max = 5253568
+min = 5020000
+max = 5115000

@@ -126,14 +126,17 @@ workload = "test=workload"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
 
-# outline frozen at RTL freeze: 53% utilization of the standard-cell area
-# of the first routed run (run B3) and the macros, at the trial ratio
+# Outline of release 1.3 (Drogue-SPM specification, section Floorplan):
+# the die area is a locked goal; these hold the release's own targets of
+# 53.0% to 54.0% utilization (cells and macros over the core) and an
+# aspect of at most 1.5:1. The outline itself is set only in the flow
+# configuration.
 [[goal]]
-figure = "die_width_um"
-min = 2656.0
-max = 2656.0
+figure = "utilisation_pct"
+min = 53.0
+max = 54.0
 
 [[goal]]
-figure = "die_height_um"
-min = 1978.0
-max = 1978.0
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+max = 1.5
