@@ -1,6 +1,6 @@
 # A copy of the placed database with one fault, for showing that the
-# layout check fails on it: BAD_IN, BAD_OUT, BAD_FAULT (rotate, pin or
-# straddle)
+# layout check fails on it: BAD_IN, BAD_OUT, BAD_FAULT (rotate, pin,
+# straddle, macro_off or pin_off)
 source [file join [file dirname [file normalize [info script]]] lib.tcl]
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
@@ -42,6 +42,23 @@ switch $::env(BAD_FAULT) {
     lassign [lrange [dict get [flow_fft_stages] 1] 0 1] upper lower
     $upper setLocation $x [expr { [$box yMax] + [flow_dbu 20] }]
     $lower setLocation $x [expr { [$box yMin] - [flow_dbu 20] }]
+  }
+  macro_off {
+    # u_fft.u_delay2 one row below its planned depth, still legal
+    foreach inst [$block getInsts] {
+      if { [regexp {u_delay2[./]u_macro$} [$inst getName]] } {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr { $y - [flow_dbu 3.78] }]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  pin_off {
+    # rst_n 100 um below the north band on the west edge
+    source [file join [file dirname [file normalize [info script]]] macro_plan.tcl]
+    set y [expr { [flow_um [macro_band_bottom]] - 100.0 }]
+    place_pin -pin_name rst_n -layer Metal3 -location [list 0 $y] -pin_size {1.00 0.30} -force_to_die_boundary
   }
   default {
     error "unknown fault $::env(BAD_FAULT)"

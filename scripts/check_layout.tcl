@@ -102,14 +102,18 @@ judge outline {
   set core_w [flow_um [expr { $core_ux - $core_lx }]]
   set core_h [flow_um [expr { $core_uy - $core_ly }]]
   lassign [planned_outline] plan_w plan_h plan_margin
-  # the core starts at the margin and snaps to whole sites and rows, 0.48
-  # by 3.78 um; the aspect stays at most 1.5:1
+  # the rows snap to whole sites and rows (0.48 by 3.78 um) inside the
+  # margin; the aspect stays at most 1.5:1
   set plan_core_w [expr { $plan_w - 2 * $plan_margin }]
   set plan_core_h [expr { $plan_h - 2 * $plan_margin }]
   set aspect [expr { max($die_w, $die_h) / min($die_w, $die_h) }]
-  set ok [expr { $die_w == $plan_w && $die_h == $plan_h && [flow_um $core_lx] == $plan_margin
-    && [flow_um $core_ly] == $plan_margin && $core_w <= $plan_core_w && $plan_core_w - $core_w < 0.48
-    && $core_h <= $plan_core_h && $plan_core_h - $core_h < 3.78 && $aspect <= 1.5 }]
+  set west [expr { [flow_um $core_lx] - $plan_margin }]
+  set south [expr { [flow_um $core_ly] - $plan_margin }]
+  set east [expr { $die_w - [flow_um $core_ux] - $plan_margin }]
+  set north [expr { $die_h - [flow_um $core_uy] - $plan_margin }]
+  set ok [expr { $die_w == $plan_w && $die_h == $plan_h && $west >= 0 && $west < 0.48 && $east >= 0
+    && $west + $east < 0.96 && $south >= 0 && $south < 3.78 && $north >= 0 && $south + $north < 3.78
+    && $aspect <= 1.5 }]
   item outline $ok [format "die %s x %s (planned %s x %s), core %s x %s um from (%s, %s) (planned %s x %s with a %s um margin), aspect %.2f:1" \
     $die_w $die_h $plan_w $plan_h $core_w $core_h [flow_um $core_lx] [flow_um $core_ly] $plan_core_w $plan_core_h $plan_margin $aspect]
 }
@@ -348,6 +352,7 @@ judge north_order {
 
 judge pin_sides {
   set centre [expr { ($core_lx + $core_ux) / 2 }]
+  set band_bottom [macro_band_bottom]
   set wrong {}
   foreach pin $signal_pins {
     lassign $pin name edge x y layer
@@ -365,15 +370,15 @@ judge pin_sides {
       north_east { set ok [expr { $edge eq "north" && $x > $centre }] }
       north_west { set ok [expr { $edge eq "north" && $x < $centre }] }
       north_centre { set ok [expr { $edge eq "north" && abs($x - $centre) <= [flow_dbu 1.0] }] }
-      west { set ok [expr { $edge eq "west" }] }
+      west { set ok [expr { $edge eq "west" && $y > $band_bottom && $y < $core_uy }] }
       default { set ok 0 }
     }
     if { !$ok } {
-      lappend wrong "$name on $edge"
+      lappend wrong "$name on $edge at ([um $x], [um $y])"
     }
   }
   item pin_sides [expr { [llength $wrong] == 0 }] \
-    [expr { [llength $wrong] ? [join [lrange $wrong 0 10] "; "] : "[llength $signal_pins] signal pins: front end north east, correlator north west, clk north centre, the rest west, none south or east" }]
+    [expr { [llength $wrong] ? [join [lrange $wrong 0 10] "; "] : "[llength $signal_pins] signal pins: front end north east, correlator north west, clk north centre, the rest west in the north band, none south or east" }]
 }
 
 judge supply_pins {
