@@ -171,12 +171,27 @@ foreach clock [all_clocks] {
       dict set walked_nets $net_name 1
       set counts [dict create cell 0 dummy 0 register 0 gate 0 macro 0 other 0]
       set worst_sink_slew 0.0
+      set load_pins 0
+      set worst_load_slew ""
+      set worst_load_pin -
+      set unread {}
       set loads [$net pin_iterator]
       while { [$loads has_next] } {
         set pin [$loads next]
         if { $pin eq $driver || ![$pin is_load] } {
           continue
         }
+
+        # worst transition over every load pin
+        incr load_pins
+        set slew [get_property $pin slew_max]
+        if { ![string is double -strict $slew] } {
+          lappend unread [plain $pin]
+        } elseif { $worst_load_slew eq "" || $slew > $worst_load_slew } {
+          set worst_load_slew $slew
+          set worst_load_pin [plain $pin]
+        }
+
         if { [$pin is_top_level_port] } {
           emit other $clock_name [plain $pin] port $driver_name
           dict incr counts other
@@ -199,7 +214,6 @@ foreach clock [all_clocks] {
           set kind cell
         }
         if { $kind in {macro register gate} } {
-          set slew [get_property $pin slew_max]
           set worst_sink_slew [expr { max($worst_sink_slew, $slew) }]
           emit sink $clock_name [expr { $level + 1 }] [plain $pin] $kind $driver_name \
             [format %.6f [arrival $pin $inverted min]] [format %.6f [arrival $pin $inverted max]] [format %.6f $slew] \
@@ -237,6 +251,16 @@ foreach clock [all_clocks] {
           [format %.6f [get_property $driver slew_max]] [format %.6f $worst_sink_slew]
         unset pending($driver)
       }
+      # A pin without a number leaves the net without a value, so the table
+      # refuses it instead of reading a smaller worst.
+      if { [llength $unread] } {
+        emit net $clock_name $net_name $driver_name $load_pins - [lindex $unread 0]
+      } elseif { $worst_load_pin eq "-" } {
+        emit net $clock_name $net_name $driver_name $load_pins - -
+      } else {
+        emit net $clock_name $net_name $driver_name $load_pins [format %.6f $worst_load_slew] $worst_load_pin
+      }
+
       if { ![info exists found($driver)] } {
         continue
       }
