@@ -2,7 +2,8 @@
 # power and insertion delay, from the database, sign-off's extraction and
 # sign-off's per-instance power
 #
-#   make clock-tree                writes CLOCK_TREE_TABLE
+#   make clock-tree                writes CLOCK_TREE_TABLE, and fails on a clock
+#                                  net over its transition limit
 #   make clock-tree-self-test      bad inputs must fail, on the dumps of clock-tree
 
 CLOCK_TREE_PYTHON ?= /usr/bin/python3
@@ -43,8 +44,10 @@ clock-tree:
 	wait $$slow || { failed=1; $(call CLOCK_TREE_SHOW,$(CLOCK_TREE_SLOW)); }; \
 	wait $$typical || { failed=1; $(call CLOCK_TREE_SHOW,$(CLOCK_TREE_TYPICAL)); }; \
 	exit $$failed
-	$(CLOCK_TREE_PYTHON) scripts/clock_tree/clock_tree_table.py $(CLOCK_TREE_FILES) --output $(CLOCK_TREE_TABLE)
-	@echo "clock tree table: $(CLOCK_TREE_TABLE)"
+	status=0; \
+	$(CLOCK_TREE_PYTHON) scripts/clock_tree/clock_tree_table.py $(CLOCK_TREE_FILES) --output $(CLOCK_TREE_TABLE) || status=$$?; \
+	if [ -f $(CLOCK_TREE_TABLE) ]; then echo "clock tree table: $(CLOCK_TREE_TABLE)"; fi; \
+	exit $$status
 
 clock-tree-self-test:
 	$(CLOCK_TREE_PYTHON) scripts/clock_tree/test_clock_tree.py $(CLOCK_TREE_FILES) --work $(CLOCK_TREE_OUT)/self_test \

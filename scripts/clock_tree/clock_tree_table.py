@@ -6,6 +6,8 @@
 --slow and --typical are the dumps of clock_tree.tcl at those corners,
 --power the per-instance power of sign-off's power check, --groups the log
 in which that check lists its groups, and --report sign-off's report.json.
+A clock net over its transition limit fails the run once the tables are
+written.
 """
 
 import argparse
@@ -21,6 +23,14 @@ import numpy
 CLASSES = ["root and trunk", "inner levels", "leaves", "clock gates", "dummy loads", "SRAM branch"]
 LOAD_KINDS = ["cell", "dummy", "register", "gate", "macro", "other"]
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+# Transition limits in ns at every load pin of a clock net (Drogue-SPM
+# specification, section Clock tree). Sign-off's 150 ps at typical is held on
+# the tree cells' inputs as well as on clock pins, because a buffer's input
+# edge sets its delay and its spread. At slow the same edge is 225 ps, as the
+# level table's transitions run 1.50 to 1.55 times slower there.
+TRANSITION_LIMITS = {"slow": 0.225, "typical": 0.150}
+NEAREST = 20
 
 
 class Failure(Exception):
@@ -42,7 +52,7 @@ def read_dump(path):
     if not path.is_file():
         raise Failure(f"missing {path}")
     dump = {"database": None, "corner": None, "clocks": {}, "ports": {}, "cells": {}, "masters": {}, "sinks": [],
-            "others": [], "clock_nets": set(), "lengths": {}, "end": None}
+            "others": [], "nets": {}, "clock_nets": set(), "lengths": {}, "end": None}
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         kind, rest = fields[0], fields[1:]
@@ -79,6 +89,11 @@ def read_dump(path):
                                       "slew": number(rest[7]), "cap": number(rest[8])})
             elif kind == "other" and len(rest) == 4:
                 dump["others"].append({"clock": rest[0], "pin": rest[1], "master": rest[2], "driver": rest[3]})
+            elif kind == "net" and len(rest) == 6:
+                if rest[1] in dump["nets"]:
+                    raise Failure(f"{path}:{line_number}: net {rest[1]} appears twice")
+                dump["nets"][rest[1]] = {"clock": rest[0], "net": rest[1], "driver": rest[2], "loads": int(rest[3]),
+                                         "slew": optional(rest[4]), "pin": None if rest[5] == "-" else rest[5]}
             elif kind == "master" and len(rest) == 5:
                 dump["masters"][rest[0]] = {"area": number(rest[1]), "input_cap": number(rest[2]),
                                             "limit": optional(rest[3]), "drive": optional(rest[4])}
@@ -257,6 +272,69 @@ def list_table(title, header, rows):
     return "\n".join(lines) + "\n"
 
 
+def transitions(dumps, clock_nets, classes):
+    """Worst load transition of every clock net at each corner, its tables and the nets over their limit."""
+    for corner, dump in dumps.items():
+        unread = []
+        for net in sorted(clock_nets):
+            found = dump["nets"].get(net)
+            if found is None:
+                unread.append(f"{net} (no net line)")
+            elif found["slew"] is None:
+                unread.append(f"{net} (no value at {found['pin']})" if found["pin"] else f"{net} (no load pin)")
+            elif found["slew"] <= 0:
+                unread.append(f"{net} ({found['slew']} ns at {found['pin']})")
+        if unread:
+            raise Failure(f"the worst load transition of {len(unread)} clock nets at {dump['corner']['name']} "
+                          f"cannot be read: {', '.join(unread[:5])}")
+        if stray := sorted(dump["nets"].keys() - clock_nets):
+            raise Failure(f"{len(stray)} net lines at {dump['corner']['name']} are no net of the walk, "
+                          f"among them {', '.join(stray[:3])}")
+
+    def worst(corner, net):
+        return dumps[corner]["nets"][net]["slew"]
+
+    # summary by corner
+    limits = sorted(set(TRANSITION_LIMITS.values()))
+    rows = []
+    failures = []
+    for corner, dump in dumps.items():
+        nets = dump["nets"]
+        name = max(clock_nets, key=lambda net: (nets[net]["slew"], net))
+        rows.append([dump["corner"]["name"], f"{len(clock_nets):,}", f"{TRANSITION_LIMITS[corner]:.3f}"]
+                    + [sum(1 for net in clock_nets if nets[net]["slew"] > limit) for limit in limits]
+                    + [name, nets[name]["pin"], f"{nets[name]['slew']:.3f}"])
+        over = sorted((net for net in clock_nets if nets[net]["slew"] > TRANSITION_LIMITS[corner]),
+                      key=lambda net: (-nets[net]["slew"], net))
+        if over:
+            shown = ", ".join(f"{net} {nets[net]['slew']:.3f} ns at {nets[net]['pin']}" for net in over)
+            failures.append(f"{len(over)} clock net{'s' if len(over) > 1 else ''} over {TRANSITION_LIMITS[corner]:.3f} ns "
+                            f"at {dump['corner']['name']}: {shown}")
+    header = ["Corner", "Clock nets", "Limit (ns)"] + [f"Over {limit:.3f} ns" for limit in limits] \
+        + ["Worst net", "At pin", "Worst (ns)"]
+    out = [list_table("Worst load transition of the clock nets", header, rows)]
+
+    # nets over their limit, or else the nearest
+    def share(net):
+        return max(worst(corner, net) / TRANSITION_LIMITS[corner] for corner in dumps)
+    over = [net for net in clock_nets if share(net) > 1]
+    listed = sorted(over or clock_nets, key=lambda net: (-share(net), net))[:len(over) or NEAREST]
+    typical = dumps["typical"]
+    port_nets = {port["net"] for port in typical["ports"].values()}
+    rows = []
+    for net in listed:
+        facts = typical["nets"][net]
+        driver_class = "port" if net in port_nets else classes[facts["driver"]]
+        rows.append([net, facts["clock"], facts["driver"], driver_class, facts["loads"], f"{typical['lengths'][net]:,.0f}"]
+                    + [part for corner in dumps for part in (f"{worst(corner, net):.3f}", dumps[corner]["nets"][net]["pin"])]
+                    + [", ".join(corner for corner in dumps if worst(corner, net) > TRANSITION_LIMITS[corner]) or "–"])
+    header = ["Net", "Clock", "Driver", "Driver class", "Load pins", "Wire (µm)"] \
+        + [part for corner in dumps for part in (f"{corner.capitalize()} (ns)", f"Worst pin at {corner}")] + ["Over at"]
+    title = "Clock nets over the transition limit" if over else f"The {len(listed)} clock nets nearest the transition limit"
+    out.append(list_table(title, header, rows))
+    return out, failures
+
+
 def build(slow, typical, power, group_of, figures):
     same_tree(slow, typical)
     main, classes = classify(typical)
@@ -281,6 +359,8 @@ def build(slow, typical, power, group_of, figures):
     for cell in cells.values():
         if cell["output"] and typical["lengths"][cell["output"]] > 0 and cell["wire_cap"] <= 0:
             raise Failure(f"{cell['output']} is routed but has no wire capacitance in {typical['corner']['spef']}")
+
+    transition_tables, failures = transitions({"slow": slow, "typical": typical}, clock_nets, classes)
 
     timing = {"slow": slow["cells"], "typical": cells}
     supply = typical["corner"]["supply"]
@@ -415,6 +495,7 @@ def build(slow, typical, power, group_of, figures):
     header = ["Leaves", "Corner", "Count", "Output slew (ns)", "Worst sink slew (ns)", "Load at typical (fF)",
               "Of which sink pins (fF)"]
     out.append(list_table("Slew and load at the leaves, min / mean / max", header, rows))
+    out += transition_tables
 
     # register arrival against sign-off's figure
     rows = []
@@ -496,8 +577,14 @@ def build(slow, typical, power, group_of, figures):
         f"whole workload shows 0. Masters are named without the sg13g2 prefix.",
         f"Sign-off's clock group, as its power session lists it, holds {len(group):,} cells. Among them are "
         f"{in_group['clock gates']} clock gates and {in_group['dummy loads']:,} dummy loads of {main}, and "
-        f"{len(sink_instances & group)} registers."]
-    return "\n\n".join(intro) + "\n\n" + "\n".join(out)
+        f"{len(sink_instances & group)} registers.",
+        f"The worst load transition of a clock net is the largest slew over every load pin of the net at one "
+        f"corner: tree buffers and inverters, dummy loads, clock gates, registers and SRAM clock pins, on the port "
+        f"nets as well. It must be at most {TRANSITION_LIMITS['typical']:.3f} ns at {typical['corner']['name']} and "
+        f"{TRANSITION_LIMITS['slow']:.3f} ns at {slow['corner']['name']} (Drogue-SPM specification, section Clock "
+        f"tree). Every net over its limit at either corner is listed, or the {NEAREST} nearest their limits if none "
+        f"is, in order of their transition against the limit."]
+    return "\n\n".join(intro) + "\n\n" + "\n".join(out), failures
 
 
 def main():
@@ -511,8 +598,8 @@ def main():
     arguments = parser.parse_args()
     try:
         slow, typical = read_dump(arguments.slow), read_dump(arguments.typical)
-        text = build(slow, typical, read_power(arguments.power), read_groups(arguments.groups),
-                     read_figures(arguments.report))
+        text, failures = build(slow, typical, read_power(arguments.power), read_groups(arguments.groups),
+                               read_figures(arguments.report))
     except Failure as failure:
         print(f"FAIL {failure}", file=sys.stderr)
         return 1
@@ -522,7 +609,9 @@ def main():
         arguments.output.write_text(text)
     else:
         sys.stdout.write(text)
-    return 0
+    for failure in failures:
+        print(f"FAIL {failure}", file=sys.stderr)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
