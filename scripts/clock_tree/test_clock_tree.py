@@ -14,6 +14,9 @@ import unittest
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+from clock_tree_table import TRANSITION_LIMITS  # noqa: E402
+
 TABLE = HERE / "clock_tree_table.py"
 SESSION = HERE / "clock_tree.tcl"
 TIMEOUT = 600
@@ -37,6 +40,58 @@ def altered(source, name, change):
     with open(source) as reading, open(target, "w") as writing:
         writing.writelines(change(reading.readlines()))
     return target
+
+
+def net_lines(lines):
+    """Index and fields of every net line."""
+    return [(index, line.rstrip("\n").split("\t")) for index, line in enumerate(lines) if line.startswith("net\t")]
+
+
+def over(path, corner):
+    with open(path) as reading:
+        return {fields[2] for _, fields in net_lines(reading.readlines())
+                if fields[5] != "-" and float(fields[5]) > TRANSITION_LIMITS[corner]}
+
+
+def corner_name(path):
+    with open(path) as reading:
+        return next(line.split("\t")[1] for line in reading if line.startswith("corner\t"))
+
+
+def within_limits():
+    """Copies of both dumps with every net's worst load transition cut to its limit."""
+    def change(corner):
+        def cut(lines):
+            for index, fields in net_lines(lines):
+                fields[5] = f"{min(float(fields[5]), TRANSITION_LIMITS[corner]):.6f}"
+                lines[index] = "\t".join(fields) + "\n"
+            return lines
+        return cut
+    return {corner: altered(settings[corner], f"within_{corner}.tsv", change(corner)) for corner in ("slow", "typical")}
+
+
+def net_changed(source, corner, pick, value):
+    """A copy of source with the worst load transition of the first net that pick accepts set to value."""
+    lines = open(source).readlines()
+    for index, fields in net_lines(lines):
+        if pick(fields):
+            if value is None:
+                del lines[index]
+            else:
+                fields[5] = value
+                lines[index] = "\t".join(fields) + "\n"
+            target = settings["work"] / f"changed_{corner}.tsv"
+            target.write_text("".join(lines))
+            return target, fields[2], fields[6]
+    raise AssertionError(f"no net line in {source} fits")
+
+
+def inner_net(fields):
+    return fields[6].startswith("clkbuf_") and not fields[3].startswith("tree_sink_buffer_")
+
+
+def port_net(fields):
+    return fields[2] == fields[3]
 
 
 def rows(text, title):
@@ -63,10 +118,30 @@ class Table(unittest.TestCase):
         self.assertRegex(result.stderr, pattern)
         self.assertFalse(output.exists(), "a table was written from a bad input")
 
+    def failed(self, pattern, **replaced):
+        result, output = table(**replaced)
+        self.assertNotEqual(result.returncode, 0, "a net over its limit passed")
+        self.assertRegex(result.stderr, pattern)
+        self.assertTrue(output.exists(), "no table was written beside the failure")
+        return result, output.read_text()
+
     def test_real_run(self):
         result, output = table()
-        self.assertEqual(result.returncode, 0, result.stderr)
+        above = {corner: over(settings[corner], corner) for corner in ("slow", "typical")}
+        self.assertTrue(output.exists(), result.stderr)
         text = output.read_text()
+        if above["slow"] or above["typical"]:
+            self.assertNotEqual(result.returncode, 0, "nets over their limit passed")
+            named = {}
+            for line in result.stderr.splitlines():
+                if match := re.fullmatch(r"FAIL \d+ clock nets? over [0-9.]+ ns at (\S+): (.*)", line):
+                    named[match[1]] = {part.split(" ")[0] for part in match[2].split(", ")}
+            self.assertEqual(named, {corner_name(settings[corner]): nets for corner, nets in above.items() if nets},
+                             result.stderr)
+            listed = {row[0] for row in rows(text, "Clock nets over the transition limit")}
+            self.assertEqual(listed, above["slow"] | above["typical"])
+        else:
+            self.assertEqual(result.returncode, 0, result.stderr)
         classes = rows(text, "Clock network by class")
         body = {row[0]: row for row in classes}
         for name in ("root and trunk", "inner levels", "leaves", "all classes"):
@@ -79,6 +154,53 @@ class Table(unittest.TestCase):
         levels = rows(text, "Clock network by class and level")
         self.assertEqual(sum(1 for row in levels if row[0] == "leaves"),
                          len({row[1] for row in levels if row[0] == "leaves"}))
+
+    def test_nets_within_the_limits(self):
+        result, output = table(**within_limits())
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn("FAIL", result.stderr)
+        text = output.read_text()
+        summary = rows(text, "Worst load transition of the clock nets")
+        limits = sorted(set(TRANSITION_LIMITS.values()))
+        for row, corner in zip(summary, ("slow", "typical"), strict=True):
+            self.assertEqual(row[3 + limits.index(TRANSITION_LIMITS[corner])], "0", row)
+        self.assertEqual(len(rows(text, "The 20 clock nets nearest the transition limit")), 20)
+
+    def raised(self, corner, pick, value):
+        good = within_limits()
+        changed, net, pin = net_changed(good[corner], corner, pick, f"{value:.6f}")
+        result, text = self.failed(rf"(?m)^FAIL 1 clock net over {TRANSITION_LIMITS[corner]:.3f} ns at "
+                                   rf"{re.escape(corner_name(changed))}: {re.escape(net)} {value:.3f} ns at "
+                                   rf"{re.escape(pin)}$", **(good | {corner: changed}))
+        self.assertEqual(len(re.findall(r"(?m)^FAIL", result.stderr)), 1, result.stderr)
+        self.assertEqual([row[0] for row in rows(text, "Clock nets over the transition limit")], [net])
+
+    def test_inner_net_just_over_the_limit_at_slow(self):
+        self.raised("slow", inner_net, TRANSITION_LIMITS["slow"] + 1e-6)
+
+    def test_port_net_over_the_limit_at_typical(self):
+        self.raised("typical", port_net, TRANSITION_LIMITS["typical"] + 0.001)
+
+    def test_net_value_missing(self):
+        good = within_limits()
+        typical, net, pin = net_changed(good["typical"], "typical", inner_net, "-")
+        self.refused(rf"cannot be read: {re.escape(net)} \(no value at {re.escape(pin)}\)",
+                     slow=good["slow"], typical=typical)
+
+    def test_net_line_missing(self):
+        good = within_limits()
+        slow, net, _ = net_changed(good["slow"], "slow", inner_net, None)
+        self.refused(rf"cannot be read: {re.escape(net)} \(no net line\)", slow=slow, typical=good["typical"])
+
+    def test_net_value_zero(self):
+        good = within_limits()
+        slow, net, _ = net_changed(good["slow"], "slow", port_net, "0.000000")
+        self.refused(rf"cannot be read: {re.escape(net)} \(0\.0 ns", slow=slow, typical=good["typical"])
+
+    def test_net_value_unparsed(self):
+        good = within_limits()
+        typical, _, _ = net_changed(good["typical"], "typical", inner_net, "0.1x")
+        self.refused(r"changed_typical\.tsv:\d+: unparsed line", slow=good["slow"], typical=typical)
 
     def test_power_file_without_the_tree(self):
         power = altered(settings["power"], "no_tree.tsv",
