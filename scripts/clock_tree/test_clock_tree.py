@@ -253,16 +253,22 @@ class Table(unittest.TestCase):
         slow = altered(settings["slow"], "mixed_slow.tsv", change)
         self.refused(r"drives tree cells and sinks on one net", typical=typical, slow=slow)
 
-    def test_dummy_load_that_drives_a_net(self):
+    def test_dummy_load_misnamed(self):
+        # A tree built without dummy loads gets a leaf under a dummy load's name.
         def change(lines):
             for index, line in enumerate(lines):
                 if line.startswith("cell\t") and "\tdummy\t" in line:
                     lines[index] = line.replace("\tclkload", "\tspare", 1)
                     return lines
-            raise AssertionError("no dummy load in the dump")
+            for index, line in enumerate(lines):
+                if line.startswith("cell\t") and "\tclkbuf_leaf_" in line:
+                    lines[index] = re.sub(r"\tclkbuf_leaf_\w+", "\tclkload99999", line, count=1)
+                    return lines
+            raise AssertionError("no dummy load or leaf in the dump")
         typical = altered(settings["typical"], "renamed.tsv", change)
         slow = altered(settings["slow"], "renamed_slow.tsv", change)
-        self.refused(r"not named as a dummy load", typical=typical, slow=slow)
+        self.refused(r"(not named as a dummy load, but drives nothing|named as a dummy load, but drives a net)",
+                     typical=typical, slow=slow)
 
     def test_corners_of_different_trees(self):
         def change(lines):
