@@ -70,6 +70,8 @@ signoff: final
 	mkdir -p build
 	rm -f $(SIGNOFF_STEPS)
 	$(call SIGNOFF_STEP,signoff run,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES))
+	$(call SIGNOFF_STEP,clock tree table and load transitions,$(MAKE) --no-print-directory clock-tree CLOCK_TREE_RESULTS=$(FINAL_RESULTS))
+	$(call SIGNOFF_STEP,clock tree self-test,$(MAKE) --no-print-directory clock-tree-self-test CLOCK_TREE_RESULTS=$(FINAL_RESULTS))
 	$(call SIGNOFF_STEP,scan shift on the final layout,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb)
 	$(call SIGNOFF_STEP,scan shift self-test,$(PYTHON) scripts/scan_shift/run_scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb --self-test)
 	$(call SIGNOFF_STEP,four-state simulation of RTL and final netlist,scripts/xcheck/run_xcheck.sh --rtl --netlist $(FINAL_RESULTS)/6_final.v --strict --self-test)

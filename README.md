@@ -195,7 +195,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
     make congestion-image  # global-route congestion map and overflow per layer
     make area-table        # standard-cell area by class and origin at every stage
     make clock-tree        # clock network by class and level: cells, wire, load, power and
-                           # arrivals, from the routed layout and sign-off's results
+                           # arrivals, from the routed layout and sign-off's results; fails
+                           # on a clock net whose load transition is over its limit
     make rc-fit            # layer RC fitted to a routed layout's extraction
     make fft-equivalence   # equivalence proof of the stage-6 counter mutant, with negative proofs
     make cases       # regenerate tests/cases from the reference model
