@@ -34,6 +34,12 @@ export MACRO_CLOCK_LEAD = 0.9
 # hold margin for the repairs at the tree and at global route
 export HOLD_SLACK_MARGIN = 0.04
 
+# Setup is repaired to the release's own floor of +0.10 ns at slow. With no
+# margin, the 2656 x 1908 um outline left the record queue's rec_ready paths
+# at +0.09 ns at global route, where release 1.2 (run R3) had +0.25 ns and
+# ended at +0.196 ns.
+export SETUP_SLACK_MARGIN = 0.1
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

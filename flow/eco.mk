@@ -6,6 +6,9 @@
 # after a repair to 0.05 ns, sign-off read run B8's fast hold at 0.0486 ns.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 0.06
+# setup to the release's own floor of +0.10 ns at slow, as at the tree and
+# at global route
+export ECO_SETUP_MARGIN = 0.1
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_END_ITERATION = 64

@@ -244,7 +244,7 @@ proc eco_repair_electrical { } {
 
 proc eco_repair_timing { } {
   set_dont_use $::weak_cells
-  repair_timing -setup -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
   unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
   unset_dont_use $::weak_cells

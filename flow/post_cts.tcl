@@ -276,6 +276,13 @@ estimate_parasitics -placement
 # ring_clk flip-flops, 12 buffers) and left no clock pin over 150 ps at slow;
 # those flip-flops then arrive up to 0.37 ns later, inside the ring_clk
 # port skew bound.
+# Release 1.2 (run R3) chained flip-flops and gates only, and its routed
+# layout read up to 0.39 ns at slow at tree buffers' inputs: inner nets of
+# 500 to 1000 um from a level-8 buffer to its leaf buffers, and the clk and
+# ring_clk port nets, 980 and 750 um from the port to the tree's root. Every
+# load but an SRAM pin is grouped now, a port net counts from its pin, and
+# a group with a buffer among its loads ends in an sg13g2_buf_8. The SRAM
+# branch keeps its own stages.
 proc clock_pin_slew { iterm } {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
 }
@@ -293,10 +300,18 @@ set far_buffers 0
 set far_groups 0
 foreach net $clock_nets {
   set driver [flow_net_driver $net]
-  if { $driver eq "" } {
+  if { $driver ne "" } {
+    lassign [$driver getAvgXY] found dx dy
+    if { [string match clk_macro* [[$driver getInst] getName]] } {
+      continue
+    }
+  } elseif { [llength [$net getBTerms]] == 1 } {
+    set port_box [[lindex [$net getBTerms] 0] getBBox]
+    set dx [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+    set dy [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+  } else {
     continue
   }
-  lassign [$driver getAvgXY] found dx dy
   set groups {}
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -311,7 +326,7 @@ foreach net $clock_nets {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    if { [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -336,6 +351,12 @@ foreach net $clock_nets {
   foreach group $groups {
     lassign $group sum_x sum_y pins
     set n [llength $pins]
+    set last sg13g2_buf_4
+    foreach iterm $pins {
+      if { [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+        set last sg13g2_buf_8
+      }
+    }
     set cx [expr { $sum_x / $n }]
     set cy [expr { $sum_y / $n }]
     set lx [expr { abs($cx - $dx) }]
@@ -352,7 +373,7 @@ foreach net $clock_nets {
         set x $cx
         set y [expr { $cy >= $dy ? $dy + ($d - $lx) : $dy - ($d - $lx) }]
       }
-      set master [expr { $i == $chain ? "sg13g2_buf_4" : "sg13g2_buf_8" }]
+      set master [expr { $i == $chain ? $last : "sg13g2_buf_8" }]
       set name tree_far_buffer_$far_buffers
       set buffer [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $loads \
         -buffer_name $name -net_name ${name}_net -location [list [flow_um $x] [flow_um $y]]]
@@ -543,6 +564,42 @@ foreach inst [flow_block_insts] {
 }
 puts "SRAM pins on nets over 60 um given a buffer: $sram_inputs inputs, $sram_outputs outputs"
 global_connect
+detailed_placement
+global_connect
+
+# clock gate enables
+# A gate stands about 1 ns ahead of its flip-flops in the tree, so its
+# enable has the least setup time of any path in its cone. On the
+# 2656 x 1908 um outline the consistency unit's pipeline gate sat 670 um
+# from the sg13g2_nand3b_1 that drives its enable from ch_valid, which
+# took 1.32 ns over the wire, and repair at global route left that gating
+# check at -0.38 ns through 419 iterations. Each gate whose enable driver
+# stands more than 150 um away gets an sg13g2_buf_8 beside the driver.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set gate_pin [$inst findITerm GATE]
+  set net [$gate_pin getNet]
+  set driver [expr { $net eq "NULL" ? "" : [flow_net_driver $net] }]
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$gate_pin getAvgXY] found gx gy
+  if { abs($gx - $dx) + abs($gy - $dy) <= [flow_dbu 150] } {
+    continue
+  }
+  set name gate_enable_buffer_$enable_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+    -load_pins [get_pins [$inst getName]/GATE] -buffer_name $name -net_name ${name}_net \
+    -location [list [flow_um $dx] [flow_um $dy]]
+  puts [format "clock gate %s: enable driven from %.0f um, buffered beside its driver" \
+    [$inst getName] [flow_um [expr { abs($gx - $dx) + abs($gy - $dy) }]]]
+  incr enable_buffers
+}
+puts "clock gates: $enable_buffers enables given a buffer"
 detailed_placement
 global_connect
 
