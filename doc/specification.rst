@@ -615,6 +615,26 @@ worst clock pin read 90 ps at typical after routing (151 ps at slow), the
 ``ring_clk`` port skew 0.48 ns at slow, and the clock network 27.5 mW
 against the plan's 28.5 mW (runs/tree_r3.rst).
 
+Sign-off holds only the clock pins of flip-flops, gates and SRAMs to its
+150 ps at typical, but a tree buffer's input edge sets its delay and the
+spread of that delay just as much. Every load pin of every clock net,
+tree buffers and clock gates included, is therefore held to the same
+150 ps at typical, and to 225 ps at slow, since the levels' transitions
+above run 1.50 to 1.55 times slower at slow than at typical. The
+clock-tree table of ``make signoff`` reads each net's worst load pin from
+sign-off's extraction at both corners and fails on a net over either
+figure. R3 did not meet it: 6 nets were over 225 ps at slow and 9 over
+150 ps at typical, the worst 0.386 ns at slow and 0.334 ns at typical on
+an inner net of the register tree (``clknet_8_21_0_clk_regs``, from an
+``sg13g2_buf_16`` to six leaf buffers 330 to 450 um away). The nine nets
+over a figure had 0.94 to 1.37 mm of routed wire each, and one of them
+was the ``clk`` port net, 980 um from the pin to the register tree's
+root buffer (0.313 ns at slow). The chains above served only flip-flops and gates, so the
+wire to far tree buffers stayed. Since release 1.3 the chains serve every
+load but the SRAM pins, on port nets as well, counted from the pin, and a
+group that contains a buffer ends in an ``sg13g2_buf_8``. The SRAM branch
+keeps its own stages.
+
 The SRAMs are clocked ahead of their channel registers by
 ``MACRO_CLOCK_LEAD``, 0.9 ns at the slow corner. Their 24 clock pins are
 taken off ``clk`` before the tree is built and hung afterwards on an early
@@ -949,8 +969,49 @@ cells out, 57.1% of the grown core with the macros' 1.280 mm2. At 53% this
 calls for a core of 5.16 mm2. With the ratio kept at 1.35, the frozen
 outline is a core of 2636 x 1958 um in a die of 2656 x 1978 um, and the
 columns keep their widths, so the extra width falls to the centre. Every
-run from P9 on uses it. The scripts read the core box from the database and
-place the north band, the columns and the pins from it.
+run from P9 to release 1.2 used it.
+
+Release 1.2's tree (run R3) brought the standard cells down to 88,573 in
+1.382 mm2, 51.7% of that core. Release 1.3 derives its outline again from
+R3's areas. Cells and macros cover 2.662 mm2, so 53% to 54% calls for a
+core of 5.022 to 4.929 mm2. The core here is the rows' box as the database
+gives it, which is also what sign-off and the layout report divide by (R3:
+2635.68 x 1954.26 um, 5.151 mm2). The outline aims at the middle of the
+band, which holds cell area from 2.0% below to 1.6% above R3's on the core
+chosen below. The band is the release's own, so that the requirements' 53%
+is met with the macros' fixed share and without a second outline change.
+
+The height gives way and the width stays. The columns hang from the north
+band at fixed depths below the core's top edge, so the macros, the channels
+between them (the 120 um channel under ``u_delay3`` included), the north
+band and the pins on the north and west edges keep their places relative to
+that edge. The centre between the columns carries the FFT and the buses from
+the north pins, and the congestion map of R3 is at its highest at the
+mouths of the west column's channels, so a narrower centre would crowd
+them. The room lies in the south. R3's routed picture and congestion map
+show empty rows along the south edge and in the corners below ``u_floor1``
+and ``u_floor0``. On R3 the rows below y 78 um, the strip that the new
+outline gives up, held 9,008 um2 of cells (665 cells), 1.6% of the row area
+below y 50 um and 12.8% from 50 to 100 um, against 25 to 40% from 100 to
+500 um. The cells there belong to the later FFT stages on their way to the
+power unit (``u_fft.u_stage5`` to ``u_stage8``, stages 4 to 7 in the text
+above, and the twiddle tables ``u_twiddle2`` and ``u_twiddle3``). Release 1.3 has 499 rows instead
+of 517, a core of 2635.68 x 1886.22 um (4.971 mm2) in a die of 2656 x 1908
+um (5.068 mm2, 1.39:1), 53.5% at R3's areas. The core box is set 10 um inside
+every die edge, and the rows snap to the site grid inside it, so they run
+from (10.08, 11.34) to (2645.76, 1897.56) um. The margins are then 10.08 um
+west, 10.24 um east, 11.34 um south and 10.44 um north (12.40 um on R3).
+The north pins stand on the die edge, and the west pins and the macros are
+placed from the top of the rows. Below ``u_floor1`` 268.7 um of
+rows remain (336.8 um on R3), and 464.2 um below ``u_floor0`` (532.3 um).
+
+The supply pins stay on the south edge at the same x positions, since they
+are spaced along the width. The TopMetal1 straps that carry the current
+north become 68 um shorter, which lowers the drop at the north edge, where
+it is largest (section Power grid). The outline is set in one place, the
+flow configuration, which the layout check also reads. The hooks, the
+checks and the reports read the core box from the database and place the
+north band, the columns and the pins from it.
 
 All macro pins lie on the bottom edge, so macros are used in R0 or MX, in
 pairs whose pin edges face a shared channel of standard-cell rows. A channel
@@ -964,9 +1025,8 @@ memories. The east column, flush with the east edge, holds the FFT delays
 and the L1 bin memories. Both columns are 784.5 um wide. The stacks hang
 from the north band, so the extra height of the grown core lies below them.
 
-The north band, the top 250 um of the core (y 1715.6 to 1965.6 um in die
-coordinates), holds the
-interface logic under the north pins. Its east part holds the ingress,
+The north band, the top 250 um of the core (y 1647.6 to 1897.6 um on the
+outline of release 1.3), holds the interface logic under the north pins. Its east part holds the ingress,
 window and FFT stage 0 over delay 0 with the window macro. Its west part holds the consistency unit over the
 statistics macro, beside the alarm and ring pins on the west edge. The FFT
 runs down the east column (stages 1 and 2 in the delay 1 and 2 channel, stage
