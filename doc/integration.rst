@@ -1,12 +1,19 @@
 Drogue-SPM integration
 ======================
 
-Drogue-SPM is placed as a hard block of 2656 by 1978 um (die), the outline
-fixed at RTL freeze. Its core is 2636 by 1958 um, 2635.68 by 1954.26 um once
-snapped to whole sites (0.48 um) and rows (3.78 um). The core lies 10.08 um
-inside the die at the west edge, 10.24 um at the east edge, 11.34 um at the
-south edge and 12.40 um at the north edge. The positions below are read from
-the placed database of run P9, the first placement on this outline.
+Drogue-SPM is placed as a hard block of 2656 by 1908 um (die) from release
+1.3 on. Releases 1.0 to 1.2 used 2656 by 1978 um, the outline fixed at RTL
+freeze; release 1.3 takes 70 um off the height to bring utilization to the
+requirements' 53% (Drogue-SPM specification, section Floorplan), and a chip
+floorplan built for the earlier releases must take the new abstract. Its
+core is 2636 by 1888 um, 2635.68 by 1886.22 um once snapped to whole sites
+(0.48 um) and rows (3.78 um). The core lies 10.08 um inside the die at the
+west edge, 10.24 um at the east edge, 11.34 um at the south edge and
+10.44 um at the north edge (12.40 um before). The positions below are read
+from the placed database of run P12, the first placement on this outline.
+Against release 1.2, the north pins and the supply pins keep their x
+positions, the north pins stand on the new north edge, and the west pins
+lie 68.04 um lower in die coordinates (1.96 um nearer the north edge).
 
 Two neighbours abut the north edge: the correlator bank over the west half
 and the front end over the east half. The register ring, the alarm output,
@@ -101,7 +108,7 @@ West edge
 
 The west pins sit in the north band, above the west macro column, from
 10 um above the band's lower edge to 10 um below the core's top edge (y
-1725.78 to 1955.52 um, about 4.8 um apart). The band is the top 250 um of
+1657.74 to 1887.48 um, about 4.8 um apart). The band is the top 250 um of
 the core. From south to north:
 
 .. list-table:: West edge, south to north

@@ -575,6 +575,7 @@ global_connect
 # took 1.32 ns over the wire, and repair at global route left that gating
 # check at -0.38 ns through 419 iterations. Each gate whose enable driver
 # stands more than 150 um away gets an sg13g2_buf_8 beside the driver.
+estimate_parasitics -placement
 set enable_buffers 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
