@@ -19,7 +19,7 @@ endif
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(FLOW_OVERRIDES)
 
-.PHONY: synth floorplan place redo-floorplan redo-place layout-check layout-check-bad flow-image flow-clean
+.PHONY: synth floorplan place redo-floorplan redo-place layout-check layout-check-bad flow-image density-image flow-clean
 
 # The stock rules do not see the hook scripts, so a change to any of them
 # (or to the configuration) drops the floorplan and placement results. The
@@ -78,6 +78,10 @@ layout-check-bad: place
 flow-image: place
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -gui -no_init -threads 4 flow/image.tcl
+
+density-image: place
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(FLOW_WORK)/density.png IMAGE_VIEW=density IMAGE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init -threads 4 flow/image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

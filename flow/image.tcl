@@ -1,7 +1,7 @@
 # picture of a database, for openroad -exit -gui under
 # QT_QPA_PLATFORM=offscreen: IMAGE_ODB, IMAGE_PNG, and IMAGE_WIDTH in pixels
 # or IMAGE_RESOLUTION in um a pixel (1.2 if neither is set); IMAGE_VIEW=routed
-# keeps the supply grid. Without -exit an error leaves the offscreen GUI
+# keeps the supply grid, IMAGE_VIEW=density shows the placement density. Without -exit an error leaves the offscreen GUI
 # waiting for input instead of failing.
 read_db $::env(IMAGE_ODB)
 set block [ord::get_db_block]
@@ -35,6 +35,14 @@ if { $view eq "routed" } {
   }
   gui::set_display_controls "Layers/TopMetal1" color "#3c8ce68c"
   gui::set_display_controls "Layers/TopMetal2" color "#e650508c"
+} elseif { $view eq "density" } {
+  # placement density heat map, with the rows and nets out of the way
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_heatmap Placement rebuild
 } else {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

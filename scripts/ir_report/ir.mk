@@ -20,8 +20,9 @@ IR_LIBERTY ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
 # nom_voltage of the typical corner, which the ir check holds VDD at
 IR_SUPPLY ?= 1.2
 
-# height of the macro floorplan's north band, where the words enter the FFT
-IR_NORTH_BAND ?= 250
+# height of the macro floorplan's north band, where the words enter the FFT,
+# read from the macro plan; an empty value stops ir_report.py
+IR_NORTH_BAND ?= $(shell sed -n 's/^set macro_band_height \([0-9.]*\)$$/\1/p' flow/macro_plan.tcl)
 
 .PHONY: ir-report ir-report-test
 
