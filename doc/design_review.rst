@@ -349,6 +349,119 @@ SRAM lead's arithmetic, and reported the faults below.
        against 28.5 mW from the plan and 27.7 mW in trial K3, with 5.3
        sinks a leaf and 27 fF a leaf.
 
+Outline of release 1.3
+----------------------
+
+The outline of release 1.3 (specification, section Floorplan) was read by
+one reviewer who had only the requirements and that section, its power
+grid and peak load subsections included. Each fault below was checked and
+the plan changed as stated. Run P12 is the first placement and global
+route on the outline, K5 the tree and global route of release 1.3's hooks
+on P12's placement (runs/outline_p12.rst), and R5 the release run
+(runs/back_r5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 28 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22
+     - serious
+     - The plan reopened the outline after RTL freeze without saying what
+       the chip level sees. A chip floorplan built for 2656 x 1978 um would
+       leave a 70 um gap at the north abutment or lift every supply pin
+       70 um off its rail.
+     - The integration notes give the new outline and which pins moved:
+       the north and supply pins keep their x positions, the north pins
+       stand on the new edge, and the west pins lie 68.04 um lower in die
+       coordinates. A chip floorplan of an earlier release must take the
+       new abstract.
+     - Run P12: die, rows and every pin read back from the placed database
+       into the integration notes. Run R5: the hand-off's abstract read
+       back pin by pin against the layout.
+   * - R23
+     - moderate
+     - The grid's figures were still those of the 2636 x 1958 um core
+       (straps of 1950 um). The shorter straps gain about 0.3 mV, less than
+       the 1.9 mV by which the estimate missed R3's ``VDD`` drop.
+     - Section Peak load gives the estimate at the new height beside the
+       drop measured at the new peak.
+     - Run R5: static drop at the sustained load and at 1.25 times it.
+   * - R24
+     - moderate
+     - Current density was shown at 1.25 times run B3's whole-run power,
+       not at 1.25 times the peak. The Metal1 rail that set B3's 0.42 of
+       the limit was estimated at 0.03.
+     - The IR report reads every strap, rail and cut at 1.25 times the
+       sustained load, and the release record gives the worst of each.
+     - Run R5: the project's IR report at 1.25 times the sustained load.
+   * - R25
+     - moderate
+     - The band of 53% to 54% had no stated reason and no stated divisor.
+       The plan said it holds 1.8% of cell area either way, but on the core
+       it chose the margin is 2.0% below and 1.6% above. A run with 2% less
+       cell area than R3 would read 52.9%.
+     - The core is the rows' box, as sign-off and the layout report divide
+       by, the band is the release's own, and its margins are stated for
+       the core chosen. Sign-off's goals hold utilization to 53% to 54%.
+     - Run R5: sign-off's ``utilisation_pct`` and the layout report.
+   * - R26
+     - minor
+     - The plan gave the margins as 10 um all round, but the rows snap to
+       the site grid, so the north margin and the reference of the west pins
+       were unclear by about 2 um.
+     - The plan gives the rows' box and the four margins, and says the north
+       pins stand on the die edge and the west pins and macros are placed
+       from the top of the rows.
+     - Run P12: rows from (10.08, 11.34) to (2645.76, 1897.56) um read back,
+       and the layout check's ``outline`` item against the configuration.
+   * - R27
+     - minor
+     - The supply pins' positions were not given, and a fifth of the width
+       is not a whole number of strap pitches, so a pin might not sit on a
+       strap of its net.
+     - The integration notes list the ten pin centres. Each pin is centred
+       on a TopMetal1 strap of its net by the supply hook.
+     - Run P12: the ten centres read back equal to R3's. The layout check
+       holds the pins' layer, width, order and edge but not their centring
+       on a strap.
+   * - R28
+     - minor
+     - The plan numbered the FFT stages from 0 in its prose and named the
+       stage in the ``u_delay3`` channel ``u_fft.u_stage4``, and the new
+       paragraph counted to stage 8.
+     - The new text names instances (``u_fft.u_stage5`` to ``u_stage8``)
+       and says which stages of the prose they are.
+     - The layout check's ``fft_stage_sides`` item on P12: 8 stages, none
+       split by a macro.
+   * - R29
+     - moderate
+     - The strip given up was called empty from a picture alone.
+     - The plan gives R3's cell area below y 78 um (9,008 um2) and the
+       density of the lowest rows.
+     - Run P12: 9,183 um2 below y 78 um, 1.3% of the rows below 50 um and
+       15.4% up to 100 um, and the density map (runs/density_p12.png).
+   * - R30
+     - minor
+     - The TopMetal2 straps' width, spacing and count at the new height were
+       not stated, though they carry the end pins' current sideways.
+     - The integration notes give the grid's widths, spacing and pitch; the
+       new height holds 27 TopMetal2 straps of each net, from y 26.34 um
+       (``VDD``) to 1861.34 um (``VSS``).
+     - Run P12: straps read back. Run R5: the project's TopMetal2 spacing
+       script on the final layout.
+
+The reviewer could not judge from the plan where the grid is anchored or
+which corner the peak power is read at. The grid counts from the core's
+lower left corner, and its straps run east-west on TopMetal2 and
+north-south on TopMetal1, so the SRAMs' Metal5 grid, which joins
+TopMetal1, keeps its x positions. Peak power is read at the typical corner, where sign-off's power check
+reads it.
+
 Coverage
 --------
 
