@@ -632,6 +632,17 @@ supply pins. The views are written without the constraints' driving cells,
 whose delay the chip level adds with its own drivers, but each input keeps
 the slew that its ``sg13g2_buf_4`` gave in the layout.
 
+The chip level may load each output with 0 to 100 fF, the wire and pins
+that it drives outside the block. The upper end is ten times the
+constraints' 10 fF and the largest load that these notes name. Of the 91
+outputs, 79 are driven by an ``sg13g2_buf_1``, the scan outputs by an
+``sg13g2_buf_4`` or ``sg13g2_buf_8``, and ``rec_data[63:60]`` by tie cells.
+At 100 fF the views give a median output transition of 0.73 ns at slow and
+up to 1.31 ns (``rec_valid``), so a larger load needs a buffer at the chip
+level. The drivers' own limit in the Liberty (300 fF for ``sg13g2_buf_1``,
+the net inside the block included) would allow transitions near 2 ns and is
+not used as the bound.
+
 OpenSTA's ``write_timing_model`` does not apply ``set_timing_derate``. It
 moves the constraints' derates aside while it times the block and restores
 them afterwards, and on the layout of run R2 it wrote the same model, byte
