@@ -35,8 +35,13 @@ SESSION_TIMEOUT = 1800
 # equal.
 LIBERTY_TOLERANCE = 0.050
 SLACK_DIGIT = 0.000001
-# The views are timed again with every output at 50 fF, five times the
-# constraints' load, where only never more slack than flat timing is asked.
+# The chip level may load each output with 0 to 100 fF (integration notes,
+# section Hand-off views). The views are checked against flat timing at the
+# constraints' load and at these.
+LOAD_RANGE = 0.100
+CHECK_LOADS = (0.0, 0.003, 0.027, 0.048, 0.074, 0.091, 0.100)
+# The clock-to-output tables are tilted to grow as flat timing does between
+# the constraints' load and this one.
 SECOND_LOAD = 0.050
 # The timer keeps times in single precision, which left a view derated to
 # exactly flat timing up to 4 fs above it at the 23 ns slack of scan_in[7],
@@ -189,12 +194,20 @@ def write_view_sdc(written, timing, target):
 # derated arrival at this corner is added to an input delay and taken from
 # an output delay, late for -max and early for -min, as the flat session
 # reads it on either side of a check. Derates are already inside the view.
-def write_view_constraints(written, timing, target):
+# A load, where given, replaces the constraints' load on every output.
+def write_view_constraints(written, timing, target, load=None):
     references = read_timing(timing)["references"]
-    kept = []
+    kept, loaded = [], 0
     for command in sdc_commands(require(written).read_text()):
         word = command.split()[0]
         if word in ("current_design", "set_timing_derate"):
+            continue
+        if word == "set_load" and load is not None:
+            match = re.fullmatch(r"set_load -pin_load \S+ (\[get_ports \{[^}]+\}\])", command)
+            if not match:
+                raise Failure(f"output load of an unexpected form in {written}: {command[:100]}")
+            kept.append(f"set_load -pin_load {load:.6f} {match.group(1)}")
+            loaded += 1
             continue
         match = re.match(r"(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^}]+)\}\] (.*)$", command)
         if not match:
@@ -211,6 +224,8 @@ def write_view_constraints(written, timing, target):
         arrival = references[pin][0 if "-max" in flags else 1]
         value = float(value) + (arrival if kind == "set_input_delay" else -arrival)
         kept.append(f"{kind} {value:.6f} {options.strip()} {rest}")
+    if load is not None and not loaded:
+        raise Failure(f"{written} sets no output load to replace")
     Path(target).write_text("\n".join(kept) + "\n")
 
 
@@ -408,12 +423,11 @@ def rewrite_tables(lines, change):
 # carries sdf_cond "early", because OpenSTA keeps only one of two timing
 # groups that differ in their tables alone.
 # The clock pins' insertion delays are scaled by the derates.
-def derate_liberty(model, reference, reference_sdc, loaded, loaded_sdc, model_timing, check_sdc, target):
+def derate_liberty(model, reference, reference_sdc, flat_loaded, second_load, model_timing, check_sdc, target):
     flat = read_timing(reference)["edges"]
-    flat_loaded = read_timing(loaded)["edges"]
     timed = read_timing(model_timing, flat=False)["arcs"]
     factors = derate_factors(reference_sdc)
-    load, second_load = output_load(check_sdc), output_load(loaded_sdc)
+    load = output_load(check_sdc)
     counts = {"checks": 0, "clock-to-output": 0, "insertion": 0}
 
     def offset(pin, clock, edge, check):
@@ -527,9 +541,8 @@ def port_group(name):
     return name.split("[")[0]
 
 
-def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, view_lib, table_path,
-                    tolerance=LIBERTY_TOLERANCE):
-    reference = read_timing(reference_path)
+def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, view_lib, table_path):
+    reference = read_timing(reference_path, flat=False)
     view = read_timing(view_path, flat=False)
     model = read_timing(model_path, flat=False) if model_path else {"ports": {}}
     commands = sdc_commands(require(check_sdc).read_text())
@@ -549,13 +562,13 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
             return None
         if flat_slack is None or view_slack is None:
             return f"{label}: {'no arc in the view' if view_slack is None else 'timed by the view only'}"
-        if (tolerance is None or -tolerance <= view_slack - flat_slack) and view_slack - flat_slack <= SLACK_DIGIT:
+        if -LIBERTY_TOLERANCE <= view_slack - flat_slack <= SLACK_DIGIT:
             return None
         side = "more" if view_slack > flat_slack else "less"
         return f"{label}: view {view_slack:+.6f} ns, flat {flat_slack:+.6f} ns ({side})"
 
     flat_ports, view_ports = reference["ports"], view["ports"]
-    rows, failures, notes, spread = [], [], [], {0: [], 1: []}
+    rows, failures, notes, spread = [], [], [], {0: [], 1: [], 2: [], 3: []}
     for name in sorted(set(flat_ports) | set(view_ports)):
         if name not in flat_ports or name not in view_ports:
             failures.append(f"{name}: not in both sessions")
@@ -579,6 +592,8 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
             found.append(judge(f"{name} {label}", flat_slack, view_slack))
             if name in clocked and flat_slack is not None and view_slack is not None:
                 spread[check].append(view_slack - flat_slack)
+                if direction == "output":
+                    spread[check + 2].append(view_slack - flat_slack)
             for edge in ("rise", "fall"):
                 flat_edge = reference["edges"].get((name, edge), (None, None))[check]
                 view_edge = view["edges"].get((name, edge), (None, None))[check]
@@ -615,8 +630,8 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
                       largest((r[2][check], r[4][check]) for r in members)]
         lines.append(f"{group:<15} {len(members):>3} {members[0][1][:3]:<4}  "
                      + " ".join(f"{cell:>7}" for cell in cells[:5]) + "  " + " ".join(f"{cell:>7}" for cell in cells[5:]))
-    bound = "" if tolerance is None else f" or over {tolerance * 1000:.0f} ps less"
-    lines += ["", f"view against flat timing, more slack{bound}, by port and by transition, or on one side only:"]
+    lines += ["", f"view against flat timing, more slack or over {LIBERTY_TOLERANCE * 1000:.0f} ps less, "
+              "by port and by transition, or on one side only:"]
     lines += [f"  {item}" for item in failures] or ["  none"]
     lines += ["", "the same on ports that no arc or port delay binds:"]
     lines += [f"  {item}" for item in notes] or ["  none"]
@@ -634,7 +649,8 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
                      + "  " + " ".join(f"{show(v[1]):>7}" for v in (flat_slacks, model_slacks, view_slacks))
                      + f"  {arcs_text}")
     Path(table_path).write_text("\n".join(lines) + "\n")
-    extremes = {label: (max(spread[check]), min(spread[check])) for check, label in ((0, "setup"), (1, "hold"))
+    extremes = {label: (max(spread[check]), min(spread[check]))
+                for check, label in ((0, "setup"), (1, "hold"), (2, "outputs setup"), (3, "outputs hold"))
                 if spread[check]}
     return failures, lines, extremes, len(clocked - held)
 
@@ -821,6 +837,23 @@ def shifted_liberty(source, target, pin, kind, shift):
     Path(target).write_text(text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):])
 
 
+# the latest rise table of one output lowered from the constraints' load
+# (near) on, by drop at load and in proportion between
+def tilted_liberty(source, target, pin, near_load, load, drop):
+    text = require(source).read_text()
+    start = text.find(f'pin("{pin}")')
+    capacitance = re.compile(r"capacitance : ([0-9.]+);").search(text, start)
+    table = re.compile(r'cell_rise\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);').search(text, start)
+    if start < 0 or not capacitance or not table:
+        raise Failure(f"no rise table of {pin} in {source}")
+    index = [float(x) for x in table.group(1).split(",")]
+    values = [float(x) for x in table.group(2).split(",")]
+    near = float(capacitance.group(1)) + near_load
+    far = float(capacitance.group(1)) + load
+    lowered = [value - drop * min(1.0, max(0.0, (point - near) / (far - near))) for point, value in zip(index, values)]
+    Path(target).write_text(text[:table.start(2)] + ",".join(f"{value:.5f}" for value in lowered) + text[table.end(2):])
+
+
 def short_chain_file(source, target, chain=2, position=9):
     lines = require(source).read_text().splitlines()
     header = next(k for k, line in enumerate(lines) if line.startswith(f"chain {chain} "))
@@ -853,11 +886,10 @@ def signoff_spef(folder, corner):
     return require(Path(folder) / f"{SIGNOFF_CORNERS[corner]}.spef")
 
 
-def timing_session(checks, odb, mode, corner, sdc, spef, label, load=None):
+def timing_session(checks, odb, mode, corner, sdc, spef, label):
     openroad(HERE / "timing.tcl", {
         "HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_ODB": odb, "HANDOFF_SPEF": spef,
-        "HANDOFF_SDC": sdc, "HANDOFF_OUTPUT_LOAD": "" if load is None else f"{load:.6f}",
-        "HANDOFF_TIMING": checks / f"{label}_{mode}_{corner}.tsv",
+        "HANDOFF_SDC": sdc, "HANDOFF_TIMING": checks / f"{label}_{mode}_{corner}.tsv",
         "HANDOFF_SDC_OUT": checks / f"{label}_{mode}_{corner}.sdc"}, checks / f"{label}_{mode}_{corner}.log")
     result = read_timing(checks / f"{label}_{mode}_{corner}.tsv")
     if int(result["sdc_misses"]):
@@ -865,47 +897,112 @@ def timing_session(checks, odb, mode, corner, sdc, spef, label, load=None):
     return result
 
 
+def load_name(load):
+    return f"{round(load * 1e6) / 1000:g}fF"
+
+
+# the nets of the output ports alone, with the extraction's header and the
+# names that those nets use
+def output_spef(source, target):
+    text = require(source).read_text()
+    try:
+        names_at, ports_at = text.index("*NAME_MAP\n"), text.index("*PORTS\n")
+        first = text.index("\n*D_NET ", ports_at) + 1
+    except ValueError:
+        raise Failure(f"{source} has no name map, ports and nets in that order")
+    outputs = set(re.findall(r"^(\S+) O\b", text[ports_at:first], re.M))
+    kept, found = [], set()
+    for net in text[first:].split("*END\n"):
+        ports = set(re.findall(r"^\*P (\S+) O\b", net, re.M)) & outputs
+        if ports:
+            kept.append(net + "*END\n")
+            found |= ports
+    if not outputs or found != outputs:
+        raise Failure(f"{source}: no net for the outputs {sorted(outputs - found)[:4] or 'at all'}")
+    used = set(re.findall(r"\*\d+", "".join(kept)))
+    names = [line for line in text[names_at + 10:ports_at].splitlines(keepends=True) if line.split(" ", 1)[0] in used]
+    Path(target).write_text(text[:names_at + 10] + "".join(names) + "\n" + text[ports_at:first] + "".join(kept))
+    return len(kept)
+
+
 # flat timing of the layout as sign-off times it: its extraction, the
-# project SDC with its derates, the functional mode; and the same with the
-# second output load
-def reference_timing(checks, odb, parasitics):
+# project SDC with its derates, the functional mode; at the constraints'
+# load, and with every output at each of loads
+def reference_timing(checks, odb, parasitics, loads):
+    flat_loads = {}
     for corner in CORNERS:
-        timing_session(checks, odb, "func", corner, PROJECT_SDC, signoff_spef(parasitics, corner), "reference")
-        timing_session(checks, odb, "func", corner, PROJECT_SDC, signoff_spef(parasitics, corner), "reference_load",
-                       SECOND_LOAD)
+        spef = signoff_spef(parasitics, corner)
+        reference = timing_session(checks, odb, "func", corner, PROJECT_SDC, spef, "reference")
+        constraints_load = output_load(checks / f"reference_func_{corner}.sdc")
+        steps = sorted(set(loads) | {constraints_load})
+        output_spef(spef, checks / f"outputs_{corner}.spef")
+        openroad(HERE / "loads.tcl", {
+            "HANDOFF_CORNER": corner, "HANDOFF_ODB": odb, "HANDOFF_SPEF": spef,
+            "HANDOFF_OUTPUT_SPEF": checks / f"outputs_{corner}.spef", "HANDOFF_SDC": PROJECT_SDC,
+            "HANDOFF_LOADS": " ".join(f"{load_name(load)} {load:.6f}" for load in steps),
+            "HANDOFF_TIMING_STEM": checks / f"flat_{corner}"}, checks / f"flat_{corner}.log")
+        flat_loads[corner] = {load: read_timing(checks / f"flat_{corner}_{load_name(load)}.tsv", flat=False)["edges"]
+                              for load in steps}
+
+        # the outputs' nets read again must give the reference at its own load
+        again = flat_loads[corner][constraints_load]
+        differences = [key for key, slacks in reference["edges"].items() if again.get(key) != slacks]
+        if differences:
+            raise Failure(f"flat timing at {corner} with the outputs' nets read again differs from the reference "
+                          f"at {constraints_load * 1000:g} fF on {len(differences)} edges, first {differences[0]}")
+    return flat_loads
 
 
-def time_view(checks, corner, view, label, lef, reference="reference"):
+def time_view(checks, corner, view, label, lef, load=None):
     write_wrapper(view, checks / f"{label}_wrapper.v")
-    write_view_constraints(checks / f"{reference}_func_{corner}.sdc", checks / f"{reference}_func_{corner}.tsv",
-                           checks / f"{label}_{corner}.sdc")
+    write_view_constraints(checks / f"reference_func_{corner}.sdc", checks / f"reference_func_{corner}.tsv",
+                           checks / f"{label}_{corner}.sdc", load)
     openroad(HERE / "view_timing.tcl", {
         "HANDOFF_CORNER": corner, "HANDOFF_TECH_LEF": TECH_LEF, "HANDOFF_LEF": lef, "HANDOFF_VIEW": view,
         "HANDOFF_WRAPPER": checks / f"{label}_wrapper.v", "HANDOFF_SDC": checks / f"{label}_{corner}.sdc",
         "HANDOFF_TIMING": checks / f"{label}_{corner}.tsv"}, checks / f"{label}_{corner}.log")
 
 
-def view_failures(checks, corner, view, label, model_label=None, reference="reference", floor=True):
+def view_failures(checks, corner, view, label, model_label=None, load=None):
     table = checks / f"{label}_{corner}.txt"
+    flat = checks / (f"reference_func_{corner}.tsv" if load is None else f"flat_{corner}_{load_name(load)}.tsv")
     failures, lines, extremes, count = compare_liberty(
-        corner, checks / f"{reference}_func_{corner}.tsv", checks / f"{label}_{corner}.tsv",
-        checks / f"{model_label}_{corner}.tsv" if model_label else None, checks / f"{label}_{corner}.sdc", view, table,
-        LIBERTY_TOLERANCE if floor else None)
+        corner, flat, checks / f"{label}_{corner}.tsv", checks / f"{model_label}_{corner}.tsv" if model_label else None,
+        checks / f"{label}_{corner}.sdc", view, table)
     if failures:
-        raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} (table {table})")
+        raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} "
+                      f"(view minus flat, ps: {spans(extremes)}; table {table})")
     return lines, extremes, count
 
 
-def liberty_check(checks, corner, view, label, lef, model_label=None, reference="reference", floor=True):
-    time_view(checks, corner, view, label, lef, reference)
-    return view_failures(checks, corner, view, label, model_label, reference, floor)
+def spans(extremes):
+    return "; ".join(f"{check} {high * 1000:+.3f} to {low * 1000:+.3f}" for check, (high, low) in extremes.items())
 
 
-def liberty_summary(corner, extremes, count, table, floor=True):
-    spans = ", ".join(f"{check} {high:+.6f} to {low:+.6f}" for check, (high, low) in extremes.items())
-    bound = f" and at most {LIBERTY_TOLERANCE * 1000:.0f} ps below" if floor else f", outputs at {SECOND_LOAD * 1000:.0f} fF"
-    return (f"timing view {corner}: PASS, {count} clocked ports never above flat timing as sign-off times it"
-            f"{bound} (view minus flat: {spans} ns; table {table})")
+def liberty_check(checks, corner, view, label, lef, model_label=None, load=None):
+    time_view(checks, corner, view, label, lef, load)
+    return view_failures(checks, corner, view, label, model_label, load)
+
+
+# the view against flat timing at the constraints' load and at each check
+# load; every load is checked and reported before a failure is raised
+def view_checks(checks, corner, view, label, lef, model_label=None):
+    summary, tables, failed = [], [], []
+    for load in (None,) + CHECK_LOADS:
+        name = label if load is None else f"{label}_{load_name(load)}"
+        try:
+            _, extremes, count = liberty_check(checks, corner, view, name, lef, model_label if load is None else None, load)
+            at = output_load(checks / f"{name}_{corner}.sdc")
+            summary.append(f"timing view {corner}, outputs at {at * 1000:g} fF: PASS, {count} clocked ports never above "
+                           f"flat timing as sign-off times it and at most {LIBERTY_TOLERANCE * 1000:.0f} ps below "
+                           f"(view minus flat, ps: {spans(extremes)}; table checks/{name}_{corner}.txt)")
+        except Failure as failure:
+            at = "the constraints' load" if load is None else f"{load * 1000:g} fF"
+            summary.append(f"timing view {corner}, outputs at {at}: FAIL, {failure}")
+            failed.append(f"{corner} at {at}")
+        if (checks / f"{name}_{corner}.txt").is_file():
+            tables += group_table((checks / f"{name}_{corner}.txt").read_text().splitlines())
+    return summary, tables, failed
 
 
 def group_table(lines):
@@ -929,23 +1026,19 @@ def check_views(options):
     odb = require(Path(options.results) / "6_final.odb")
     lef = require(views / f"{DESIGN}.lef")
     recreate(checks)
-    reference_timing(checks, odb, options.signoff_parasitics)
+    reference_timing(checks, odb, options.signoff_parasitics, CHECK_LOADS)
 
     summary, tables, failed = [], [], []
     for corner in CORNERS:
-        view = require(views / f"{DESIGN}_{corner}.lib")
-        for label, reference, floor in (("given", "reference", True), ("given_load", "reference_load", False)):
-            try:
-                _, extremes, count = liberty_check(checks, corner, view, label, lef, None, reference, floor)
-                summary.append(liberty_summary(corner, extremes, count, f"checks/{label}_{corner}.txt", floor))
-            except Failure as failure:
-                summary.append(f"timing view {corner}{'' if floor else ' at the second load'}: FAIL, {failure}")
-                failed.append(corner if floor else f"{corner} at {SECOND_LOAD * 1000:.0f} fF")
-            tables += group_table((checks / f"{label}_{corner}.txt").read_text().splitlines())
+        lines, table_lines, failures = view_checks(checks, corner, require(views / f"{DESIGN}_{corner}.lib"), "given", lef)
+        summary += lines
+        tables += table_lines
+        failed += failures
     (checks / "summary.txt").write_text("\n".join(summary) + "\n")
+    (checks / "liberty_differences.txt").write_text("\n".join(tables) + "\n")
     for line in summary:
         log(line)
-    print("\n".join(tables))
+    log(f"timing views against flat timing, port group by port group: {checks / 'liberty_differences.txt'}")
     if failed:
         raise Failure(f"the timing views in {views} fail at {', '.join(failed)}")
 
@@ -997,7 +1090,8 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             project[mode, corner] = timing(mode, corner, PROJECT_SDC, "project")
-    reference_timing(checks, odb, parasitics)
+    sweep = sorted(set(CHECK_LOADS) | {SECOND_LOAD})
+    flat_loads = reference_timing(checks, odb, parasitics, sweep)
 
     # standalone constraints; the reference pins are chosen at each corner
     for mode in MODES:
@@ -1018,8 +1112,8 @@ def main():
         finish_liberty(model)
         time_view(checks, corner, model, "model", out / f"{DESIGN}.lef")
         counts = derate_liberty(model, checks / f"reference_func_{corner}.tsv", checks / f"reference_func_{corner}.sdc",
-                                checks / f"reference_load_func_{corner}.tsv", checks / f"reference_load_func_{corner}.sdc",
-                                checks / f"model_{corner}.tsv", checks / f"model_{corner}.sdc", out / f"{DESIGN}_{corner}.lib")
+                                flat_loads[corner][SECOND_LOAD], SECOND_LOAD, checks / f"model_{corner}.tsv",
+                                checks / f"model_{corner}.sdc", out / f"{DESIGN}_{corner}.lib")
         summary.append(f"timing view {corner}: {counts['checks']} check arcs, {counts['clock-to-output']} "
                        f"clock-to-output arcs and {counts['insertion']} insertion delays derated from flat timing")
 
@@ -1048,18 +1142,19 @@ def main():
     summary.append(expect_failure("abstract without its Metal5 obstruction",
                                   lambda: abstract_check(checks / "bad_obstruction.lef", "bad_obstruction")))
 
-    # check: each timing view against flat timing of the layout
-    tables = []
+    # check: each timing view against flat timing of the layout, at each load
+    tables, failed = [], []
     lef = out / f"{DESIGN}.lef"
     for corner in CORNERS:
-        lines, extremes, count = liberty_check(checks, corner, out / f"{DESIGN}_{corner}.lib", "liberty", lef, "model")
-        tables += group_table(lines)
-        summary.append(liberty_summary(corner, extremes, count, f"checks/liberty_{corner}.txt"))
-        lines, extremes, count = liberty_check(checks, corner, out / f"{DESIGN}_{corner}.lib", "liberty_load", lef,
-                                               reference="reference_load", floor=False)
-        tables += group_table(lines)
-        summary.append(liberty_summary(corner, extremes, count, f"checks/liberty_load_{corner}.txt", floor=False))
+        lines, table_lines, failures = view_checks(checks, corner, out / f"{DESIGN}_{corner}.lib", "liberty", lef, "model")
+        summary += lines
+        tables += table_lines
+        failed += failures
     (checks / "liberty_differences.txt").write_text("\n".join(tables) + "\n")
+    if failed:
+        for line in summary:
+            log(line)
+        raise Failure(f"timing views fail at {', '.join(failed)}")
     summary.append(expect_failure("timing view as write_timing_model writes it, without derates",
                                   lambda: view_failures(checks, "slow", checks / "model_slow.lib", "model")))
     shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_setup.lib", "fe_data[0]", "setup_rising", 0.2)
@@ -1068,6 +1163,11 @@ def main():
     shifted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_hold.lib", "ch_data[20]", "hold_rising", -0.002)
     summary.append(expect_failure("timing view with the hold arc of ch_data[20] 2 ps shorter",
                                   lambda: liberty_check(checks, "slow", checks / "bad_hold.lib", "bad_hold", lef)))
+    tilted_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_tilt.lib", "alm_valid",
+                   output_load(checks / "reference_func_slow.sdc"), LOAD_RANGE, 0.005)
+    summary.append(expect_failure(f"timing view with the latest rise of alm_valid 5 ps short at {LOAD_RANGE * 1000:g} fF",
+                                  lambda: liberty_check(checks, "slow", checks / "bad_tilt.lib", "bad_tilt", lef,
+                                                        load=LOAD_RANGE)))
 
     # check: chain order against the netlist
     chain_file = out / f"{DESIGN}_scan_chains.txt"
@@ -1134,7 +1234,7 @@ def main():
     (checks / "summary.txt").write_text("\n".join(summary) + "\n")
     for line in summary:
         log(line)
-    print("\n".join(tables))
+    log(f"timing views against flat timing, port group by port group: {checks / 'liberty_differences.txt'}")
 
 
 if __name__ == "__main__":

@@ -13,15 +13,6 @@ set ::clock_tree_built 1
 tee -variable sdc_messages [list read_sdc $::env(HANDOFF_SDC)]
 set sdc_misses [regexp -all -line {STA-(0363|0366|0367|0368|0369|0471)|not found|no valid objects} $sdc_messages]
 
-# Another output load (HANDOFF_OUTPUT_LOAD) is set after the constraints,
-# and the parasitics are read again, because once the constraints have asked
-# for an arrival the timer keeps each net's reduced model, which a later
-# set_load does not reach.
-if { [info exists ::env(HANDOFF_OUTPUT_LOAD)] && $::env(HANDOFF_OUTPUT_LOAD) ne "" } {
-  set_load $::env(HANDOFF_OUTPUT_LOAD) [all_outputs]
-  read_spef $::env(HANDOFF_SPEF)
-}
-
 # the timer's modes as sign-off sets them, which are also its defaults
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
