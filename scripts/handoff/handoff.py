@@ -36,17 +36,25 @@ SESSION_TIMEOUT = 1800
 LIBERTY_TOLERANCE = 0.050
 SLACK_DIGIT = 0.000001
 # The chip level may load each output with 0 to 100 fF (integration notes,
-# section Hand-off views). The views are checked against flat timing at the
-# constraints' load and at these.
+# section Hand-off views). Flat timing is read every 5 fF over that range,
+# and each clock-to-output table takes those points.
 LOAD_RANGE = 0.100
+LOAD_STEP = 0.005
+# The views are checked against flat timing at the constraints' load and at
+# these, most of them between the points of the tables.
 CHECK_LOADS = (0.0, 0.003, 0.027, 0.048, 0.074, 0.091, 0.100)
-# The clock-to-output tables are tilted to grow as flat timing does between
-# the constraints' load and this one.
-SECOND_LOAD = 0.050
 # The timer keeps times in single precision, which left a view derated to
 # exactly flat timing up to 4 fs above it at the 23 ns slack of scan_in[7],
 # so each derated arc is written 10 fs to the pessimistic side.
 DERATE_MARGIN = 0.00001
+# Flat timing of an output steps wherever the timer's effective capacitance
+# of the driving cell changes course. Read every 1 fF from 0 to 150 fF on
+# run R3's layout, the arrival at rec_data[14] steps by 3.4 ps between 98
+# and 99 fF at fast, and single loads sit up to 1.6 ps off their
+# neighbours (scan_out[5] at slow). No table can follow a step at a load
+# that it does not sample, so every clock-to-output point is written 4 ps
+# further to the pessimistic side.
+LOAD_MARGIN = 0.004
 # write_sdc keeps six digits
 SLACK_TOLERANCE = 0.0005
 SUPPLY_PINS = {"VDD": 5, "VSS": 5}
@@ -387,20 +395,28 @@ def rounded(value, up):
 
 
 # Each table of a timing group is handed to change(table, index, values),
-# which gives its new values, or None to keep them.
+# which gives its new values, or a new index and its values, or None to keep
+# them.
 def rewrite_tables(lines, change):
-    result, table, index = [], None, None
+    result, table, index, index_at = [], None, None, None
     for line in lines:
         opening = re.fullmatch(r"\s*(\w+)\((\w+)\) \{", line)
-        index_line = re.fullmatch(r'\s*index_1\("([^"]*)"\);', line)
+        index_line = re.fullmatch(r'(\s*)index_1\("([^"]*)"\);', line)
         values_line = re.fullmatch(r'(\s*)values\("([^"]*)"\);', line)
         if opening:
             table, index = opening.group(1), None
         elif table and index_line:
-            index = [float(x) for x in index_line.group(1).split(",")]
+            index = [float(x) for x in index_line.group(2).split(",")]
+            index_at = len(result)
         elif table and values_line:
             values = [float(x) for x in values_line.group(2).split(",")]
             new = change(table, index, values)
+            if isinstance(new, tuple):
+                if index is None:
+                    raise Failure(f"table {table} without an index to replace")
+                new_index, new = new
+                indent = re.match(r"\s*", result[index_at]).group(0)
+                result[index_at] = f'{indent}index_1("{",".join(f"{point:.6f}" for point in new_index)}");'
             if new is not None:
                 line = f'{values_line.group(1)}values("{",".join(f"{value:.5f}" for value in new)}");'
             table = None
@@ -415,15 +431,18 @@ def rewrite_tables(lines, change):
 # flat timing for the same port, transition and clock, so the view reads
 # what flat timing reads. The resets reach the checks of both clocks and
 # take their worst flat slack on both arcs.
-# A clock-to-output table is moved at the load that the output drives in the
-# model's session, the constraints' load and the pin's own capacitance, which
-# stands for the net inside. Its slope is derated as the driving cell is,
-# then tilted to grow as flat timing does up to the second load, because the
-# model's tables leave out the wire to the pin. The earliest copy, for hold,
-# carries sdf_cond "early", because OpenSTA keeps only one of two timing
-# groups that differ in their tables alone.
+# The model's clock-to-output tables follow the driving cell alone and leave
+# out the wire to the pin, so their growth with the load is not flat
+# timing's. Each is written again with a point at every load of flat_loads,
+# placed at that load plus the pin's own capacitance, which stands for the
+# net inside and is what the timer adds to the load. A point reads the
+# model's value at the constraints' load moved by the slack that the model
+# reads there beyond flat timing at the point's load. Beyond the range the
+# model's points follow, with its slope derated as the driving cell is. The
+# earliest copy, for hold, carries sdf_cond "early", because OpenSTA keeps
+# only one of two timing groups that differ in their tables alone.
 # The clock pins' insertion delays are scaled by the derates.
-def derate_liberty(model, reference, reference_sdc, flat_loaded, second_load, model_timing, check_sdc, target):
+def derate_liberty(model, reference, reference_sdc, flat_loads, model_timing, check_sdc, target):
     flat = read_timing(reference)["edges"]
     timed = read_timing(model_timing, flat=False)["arcs"]
     factors = derate_factors(reference_sdc)
@@ -455,19 +474,25 @@ def derate_liberty(model, reference, reference_sdc, flat_loaded, second_load, mo
             if edge is None or index is None:
                 raise Failure(f"{model}: {pin} has a delay table {table} of a kind the derate does not handle")
             check = 0 if late else 1
-            near, far = load + capacitance[pin], second_load + capacitance[pin]
-            at_near = interpolate(index, values, near)
-            shift = offset(pin, clock, edge, check) + DERATE_MARGIN
-            base = at_near + shift if late else at_near - shift
+            sign = 1 if late else -1
+            cap = capacitance[pin]
+            at_near = interpolate(index, values, load + cap)
+            model_slack = offset(pin, clock, edge, check) + flat[pin, edge][check]
+            points, moved = [], []
+            for point_load, edges in sorted(flat_loads.items()):
+                flat_slack = edges.get((pin, edge), (None, None))[check]
+                if flat_slack is None:
+                    raise Failure(f"{pin} {edge}: no {('setup', 'hold')[check]} slack in flat timing "
+                                  f"at {point_load * 1000:g} fF")
+                points.append(round(cap + point_load, 7))
+                moved.append(at_near + sign * (model_slack - flat_slack + DERATE_MARGIN + LOAD_MARGIN))
+            end, at_end = points[-1], interpolate(index, values, points[-1])
             factor = factors["late" if late else "early"]
-            moved = [base + factor * (value - at_near) for value in values]
-
-            near_slack, far_slack = flat[pin, edge][check], flat_loaded.get((pin, edge), (None, None))[check]
-            if far_slack is None:
-                raise Failure(f"{pin} {edge}: no slack in flat timing at {second_load * 1000:.0f} fF")
-            grown = near_slack - far_slack if late else far_slack - near_slack
-            tilt = (grown - interpolate(index, moved, far) + interpolate(index, moved, near)) / (far - near)
-            return [rounded(value + tilt * (point - near), up=late) for point, value in zip(index, moved)]
+            for point, value in zip(index, values):
+                if point > end + 0.0001:
+                    points.append(point)
+                    moved.append(moved[len(flat_loads) - 1] + factor * (value - at_end))
+            return points, [rounded(value, up=late) for value in moved]
         return change
 
     def derated(pin, group):
@@ -901,6 +926,10 @@ def load_name(load):
     return f"{round(load * 1e6) / 1000:g}fF"
 
 
+def table_loads():
+    return [round(step * LOAD_STEP, 6) for step in range(round(LOAD_RANGE / LOAD_STEP) + 1)]
+
+
 # the nets of the output ports alone, with the extraction's header and the
 # names that those nets use
 def output_spef(source, target):
@@ -1090,7 +1119,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             project[mode, corner] = timing(mode, corner, PROJECT_SDC, "project")
-    sweep = sorted(set(CHECK_LOADS) | {SECOND_LOAD})
+    sweep = sorted(set(table_loads()) | set(CHECK_LOADS))
     flat_loads = reference_timing(checks, odb, parasitics, sweep)
 
     # standalone constraints; the reference pins are chosen at each corner
@@ -1111,11 +1140,12 @@ def main():
             checks / f"views_{corner}.log")
         finish_liberty(model)
         time_view(checks, corner, model, "model", out / f"{DESIGN}.lef")
-        counts = derate_liberty(model, checks / f"reference_func_{corner}.tsv", checks / f"reference_func_{corner}.sdc",
-                                flat_loads[corner][SECOND_LOAD], SECOND_LOAD, checks / f"model_{corner}.tsv",
-                                checks / f"model_{corner}.sdc", out / f"{DESIGN}_{corner}.lib")
+        points = {load: flat_loads[corner][load] for load in table_loads()}
+        counts = derate_liberty(model, checks / f"reference_func_{corner}.tsv", checks / f"reference_func_{corner}.sdc", points,
+                                checks / f"model_{corner}.tsv", checks / f"model_{corner}.sdc", out / f"{DESIGN}_{corner}.lib")
         summary.append(f"timing view {corner}: {counts['checks']} check arcs, {counts['clock-to-output']} "
-                       f"clock-to-output arcs and {counts['insertion']} insertion delays derated from flat timing")
+                       f"clock-to-output arcs with points at {len(points)} loads and {counts['insertion']} "
+                       "insertion delays derated from flat timing")
 
     # chain order
     openroad(HERE / "chains.tcl", {"HANDOFF_ODB": odb, "HANDOFF_CHAINS": out / f"{DESIGN}_scan_chains.txt"},
