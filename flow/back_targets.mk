@@ -65,6 +65,7 @@ HANDOFF_SIGNOFF_SPEF ?= build/signoff/drogue_spm/parasitics
 HANDOFF_IR_REPORT ?= $(IR_REPORT)
 HANDOFF_RUN ?=
 HANDOFF_VIEWS ?=
+HANDOFF_CHECK_LOADS ?=
 
 .PHONY: handoff handoff-timing-check routed-image congestion-image
 
@@ -85,7 +86,8 @@ handoff:
 	  --out $(HANDOFF_DIR)
 
 # the timing views of an earlier hand-off (HANDOFF_VIEWS) against the same
-# layout, with the checks written to HANDOFF_DIR
+# layout, with the checks written to HANDOFF_DIR; HANDOFF_CHECK_LOADS (fF)
+# replaces the check's own output loads
 handoff-timing-check:
 	$(PYTHON) scripts/handoff/handoff.py --results $(HANDOFF_RESULTS) --signoff-parasitics $(HANDOFF_SIGNOFF_SPEF) \
-	  --check-views "$(HANDOFF_VIEWS)" --out $(HANDOFF_DIR)
+	  --check-views "$(HANDOFF_VIEWS)" --check-loads "$(HANDOFF_CHECK_LOADS)" --out $(HANDOFF_DIR)

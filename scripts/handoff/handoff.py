@@ -2,7 +2,7 @@
 # hand-off views of drogue_spm from a finished run, with their checks
 #
 #   scripts/handoff/handoff.py --results DIR --objects DIR --signoff-parasitics DIR --ir-report FILE --run NAME --out DIR
-#   scripts/handoff/handoff.py --results DIR --signoff-parasitics DIR --check-views DIR --out DIR
+#   scripts/handoff/handoff.py --results DIR --signoff-parasitics DIR --check-views DIR [--check-loads "FF ..."] --out DIR
 
 import argparse
 import hashlib
@@ -624,6 +624,10 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
                 view_edge = view["edges"].get((name, edge), (None, None))[check]
                 if view_edge is not None:
                     found.append(judge(f"{name} {label} {edge}", flat_edge, view_edge))
+                if name in clocked and flat_edge is not None and view_edge is not None:
+                    spread[check].append(view_edge - flat_edge)
+                    if direction == "output":
+                        spread[check + 2].append(view_edge - flat_edge)
         for message in filter(None, found):
             (failures if name in clocked else notes).append(message)
 
@@ -1015,9 +1019,9 @@ def liberty_check(checks, corner, view, label, lef, model_label=None, load=None)
 
 # the view against flat timing at the constraints' load and at each check
 # load; every load is checked and reported before a failure is raised
-def view_checks(checks, corner, view, label, lef, model_label=None):
+def view_checks(checks, corner, view, label, lef, model_label=None, loads=CHECK_LOADS):
     summary, tables, failed = [], [], []
-    for load in (None,) + CHECK_LOADS:
+    for load in (None,) + tuple(loads):
         name = label if load is None else f"{label}_{load_name(load)}"
         try:
             _, extremes, count = liberty_check(checks, corner, view, name, lef, model_label if load is None else None, load)
@@ -1054,12 +1058,19 @@ def check_views(options):
     checks = out / "checks"
     odb = require(Path(options.results) / "6_final.odb")
     lef = require(views / f"{DESIGN}.lef")
+    loads = CHECK_LOADS
+    if (options.check_loads or "").strip():
+        try:
+            loads = tuple(sorted({round(float(value) / 1000, 6) for value in options.check_loads.split()}))
+        except ValueError:
+            raise Failure(f"--check-loads is a list of loads in fF, not '{options.check_loads}'")
     recreate(checks)
-    reference_timing(checks, odb, options.signoff_parasitics, CHECK_LOADS)
+    reference_timing(checks, odb, options.signoff_parasitics, loads)
 
     summary, tables, failed = [], [], []
     for corner in CORNERS:
-        lines, table_lines, failures = view_checks(checks, corner, require(views / f"{DESIGN}_{corner}.lib"), "given", lef)
+        lines, table_lines, failures = view_checks(checks, corner, require(views / f"{DESIGN}_{corner}.lib"), "given", lef,
+                                                   loads=loads)
         summary += lines
         tables += table_lines
         failed += failures
@@ -1083,6 +1094,8 @@ def main():
     parser.add_argument("--ir-report")
     parser.add_argument("--run", help="name of the run that made the layout")
     parser.add_argument("--check-views", help="check the timing views in this folder instead of writing views")
+    parser.add_argument("--check-loads", help="with --check-views, the output loads in fF to check at, in place of "
+                        "the hand-off's own")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     if shutil.which("openroad") is None:
