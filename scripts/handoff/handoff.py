@@ -50,9 +50,9 @@ DERATE_MARGIN = 0.00001
 # Flat timing of an output steps wherever the timer's effective capacitance
 # of the driving cell changes course. Read every 1 fF from 0 to 150 fF on
 # run R3's layout, the arrival at rec_data[14] steps by 3.4 ps between 98
-# and 99 fF at fast, and single loads sit up to 1.6 ps off their
-# neighbours (scan_out[5] at slow). No table can follow a step at a load
-# that it does not sample, so every clock-to-output point is written 4 ps
+# and 99 fF at fast, and that at scan_out[5] jumps by up to 1.6 ps from one
+# femtofarad to the next at slow. No table can follow a step at a load that
+# it does not sample, so every clock-to-output point is written 4 ps
 # further to the pessimistic side.
 LOAD_MARGIN = 0.004
 # write_sdc keeps six digits
