@@ -544,17 +544,22 @@ extraction of the same layout (``HANDOFF_SIGNOFF_SPEF``, by default
 copy of its view in a self-test: an abstract with a pin moved by 0.48 um or
 without its Metal5 obstruction, a timing view as ``write_timing_model``
 writes it, one with a setup arc 0.2 ns longer and one with a hold arc 2 ps
-shorter, a chain order without one flop or with a ``clk`` flop listed in
+shorter, one whose latest rise at an output is 5 ps short at 100 fF, a
+chain order without one flop or with a ``clk`` flop listed in
 ``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
-faster, and a manifest of a folder without the GDS. All were refused on
-runs R2 and R3.
+faster, and a manifest of a folder without the GDS. All but the rise 5 ps
+short were refused on runs R2 and R3, and all on run R3-dev.
 
-The views described here were built from the layout and sign-off results of
-run R3, release 1.2 (commit f5f638a, whose layout is that of 08f83fb), on
-the frozen outline, with the derated timing views described below. ``make
-handoff HANDOFF_RUN=R3`` ended with ``HANDOFF PASS`` after 12 minutes, and
-every self-test's broken copy was refused. Release 1.1 (run R2, commit
-72cfd19) passed the same checks with these scripts; its own views, written
+The views described here were built by run R3-dev from the layout and
+sign-off results of run R3, release 1.2 (commit f5f638a, whose layout is
+that of 08f83fb), on the frozen outline, with the scripts of commit
+3a29ec3 and the timing views described below. ``make handoff
+HANDOFF_RUN=R3-dev`` ended with ``HANDOFF PASS`` after 19 minutes (run R3:
+12 minutes), of which the readings of flat timing at 26 loads a corner
+took 9, and every self-test's broken copy was refused. Release 1.2's own
+views, those of run R3, fail the timing view check at every load but the
+constraints' 10 fF (below). Release 1.1 (run R2, commit 72cfd19) passed
+release 1.2's checks with release 1.2's scripts; its own views, written
 without derates, fail the timing view check at both corners. Release 1.0
 (run R1, commit b64938b) lacks the ``VSS`` pins' TopMetal1 plates.
 
@@ -582,10 +587,11 @@ without derates, fail the timing view check at both corners. Release 1.0
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
      - Derived from flat timing of the layout as sign-off times it and
-       compared with that timing port by port (below). On run R3 each of
-       the 246 clocked ports read between 7 and 21 fs less slack than flat
-       timing, at both corners, for setup and for hold, with the outputs
-       at 10 and at 50 fF (R2: 5 to 23 fs).
+       compared with that timing port by port (below). On run R3-dev none
+       of the 246 clocked ports read more slack than flat timing, at both
+       corners, for setup and for hold, with the outputs at 10 fF and at
+       the seven loads of the check from 0 to 100 fF. The inputs read 7 to
+       23 fs less and the outputs 3.4 to 4.6 ps less.
    * - netlist
      - ``drogue_spm.v``
      - The final netlist with the scan chains. The chain check and the scan
@@ -641,7 +647,8 @@ At 100 fF the views give a median output transition of 0.73 ns at slow and
 up to 1.31 ns (``rec_valid``), so a larger load needs a buffer at the chip
 level. The drivers' own limit in the Liberty (300 fF for ``sg13g2_buf_1``,
 the net inside the block included) would allow transitions near 2 ns and is
-not used as the bound.
+not used as the bound. The timing views are derived and checked over this
+range (below), and not beyond it.
 
 OpenSTA's ``write_timing_model`` does not apply ``set_timing_derate``. It
 moves the constraints' derates aside while it times the block and restores
@@ -654,7 +661,12 @@ times it: sign-off's extraction, the project constraints in ``func`` with
 their 5% derate, and on-chip-variation analysis. The steps are:
 
 #. Flat timing gives each port's setup and hold slack for each transition,
-   with every output loaded with the constraints' 10 fF, and again at 50 fF.
+   with every output loaded with the constraints' 10 fF, and again with
+   every output at each load from 0 to 100 fF in steps of 5 fF and at each
+   load of the check below. The timer keeps a net's reduced model once it
+   has timed it, and ``set_load`` does not reach that model, so the
+   outputs' nets are read again after each load from a SPEF that holds them
+   alone. At 10 fF this must repeat the first reading exactly.
 #. ``write_timing_model`` writes the model from the same extraction, and the
    model is timed alone in a wrapper with the constraints resolved to
    numbers. A port delay that counts from a register clock pin takes that
@@ -667,39 +679,60 @@ their 5% derate, and on-chip-variation analysis. The steps are:
 #. Each output has two clock-to-output arcs, the latest for setup and the
    earliest for hold. The earliest carries ``sdf_cond : "early"``, because
    OpenSTA keeps only one of two timing groups that differ in their tables
-   alone. Each table is moved at the load that the output drives in the
-   model's session, the constraints' 10 fF and the pin's capacitance, which
-   stands for the net inside the block. Its slope is derated by 1.05 or 0.95
-   like that of the driving cell, and then tilted to grow as flat timing
-   does from 10 to 50 fF, because the model's tables follow the driving
-   cell alone and leave out the wire to the pin.
+   alone. The model's tables follow the driving cell alone and leave out
+   the wire to the pin, so they do not grow with the load as flat timing
+   does. Each table is therefore written again with a point at every 5 fF
+   from 0 to 100 fF, placed at that load plus the pin's capacitance, which
+   stands for the net inside the block and which the timer adds to the
+   load. A point takes the model's value at the constraints' 10 fF, moved
+   by the slack that the model reads there beyond flat timing at the
+   point's own load. Beyond 100 fF the model's points follow, with their
+   slope derated by 1.05 or 0.95 like that of the driving cell.
 #. The insertion delays on ``clk`` and ``ring_clk`` are scaled by 0.95
    (earliest) and 1.05 (latest).
 
 Each moved value is written 10 fs to the pessimistic side, above the
-timer's single-precision rounding.
+timer's single-precision rounding, and each clock-to-output point a further
+4 ps. Flat timing of an output does not grow smoothly with its load, since
+it steps wherever the timer's effective capacitance for the driving cell
+changes course. It was read every 1 fF from 0 to 150 fF on run R3's
+layout, the way the hand-off reads it, in a session of its own. At fast the arrival at ``rec_data[14]`` steps by 3.4 ps between 98
+and 99 fF, where that effective capacitance jumps from 95.6 to 99.9 fF, and
+at slow the readings of ``scan_out[5]`` jump by up to 1.6 ps from one
+femtofarad to the next. A step can fall anywhere between two points of a
+table, which then misses it by up to its full height. Drawn through the
+1 fF readings at every 5 fF, the tables would have read up to 1.2 ps (slow)
+and 2.3 ps (fast) more slack than flat timing at some whole femtofarad of
+the range. The 4 ps cover the largest step seen.
 
 The check times each view in the same wrapper and compares it with flat
 timing at every clocked port, that is every port with a timing arc in the
 view or a port delay in the constraints, apart from ``scan_en`` and
 ``test_mode``, which case analysis holds. For setup and for hold, at the
 port and for each transition, the view must read no more slack than flat
-timing (within the 1 fs of the slack files) and at most 50 ps less. With the
-outputs at 50 fF it must read no more slack. ``make handoff-timing-check
+timing (within the 1 fs of the slack files) and at most 50 ps less. It is
+made with every output at the constraints' 10 fF and again at 0, 3, 27,
+48, 74, 91 and 100 fF, all but the ends of the range between points of the
+tables. No two outputs share a net, so a mix of loads at the chip level
+reads each output as the check does. ``make handoff-timing-check
 HANDOFF_VIEWS=DIR`` runs the same check on the views of an earlier hand-off,
 against the layout of ``HANDOFF_RESULTS``, and writes its tables to
-``HANDOFF_DIR``.
+``HANDOFF_DIR``. ``HANDOFF_CHECK_LOADS`` replaces the check's loads with
+others, given in fF.
 
-On the views of release 1.1 the check failed at both corners and at both
-loads. Of the 246 clocked ports, 242 read more slack than flat timing, and
-``rec_data[63:60]`` have no path. The largest differences are given below,
-with the port. The resets read up to 0.962 ns more (``rst_n`` at slow). The
-derated views of runs R2 and R3 read the same differences at 50 fF as at
-10 fF.
+Release 1.2's check compared the views with the outputs at 10 and 50 fF
+alone. With it, the views of release 1.1 failed at both corners and at
+both loads. Of the 246 clocked ports, 242 read more slack than flat timing,
+and ``rec_data[63:60]`` have no path. The largest differences are given
+below, with the port. The resets read up to 0.962 ns more (``rst_n`` at
+slow). Release 1.2's own views, derived on runs R2 and R3, read the same
+differences at 50 fF as at 10 fF, the two loads that their tables were
+fitted to. The rows of run R3-dev span every load of the present check.
 
 .. list-table:: Timing views against flat timing (view minus flat timing,
-   largest and smallest over the clocked ports): release 1.1's views on run
-   R2's layout, the derated views on run R2's and on run R3's (release 1.2)
+   largest and smallest over the clocked ports and their transitions):
+   release 1.1's views on run R2's layout, release 1.2's on run R2's and on
+   run R3's with the outputs at 10 and 50 fF, and run R3-dev's on run R3's
    :header-rows: 1
 
    * - views
@@ -714,22 +747,93 @@ derated views of runs R2 and R3 read the same differences at 50 fF as at
      - fast
      - +0.201 ns (``ring_in_valid``)
      - +0.095 ns (``ch_data[0]``)
-   * - derated, R2
+   * - release 1.2, R2
      - slow
      - -5 to -23 fs
      - -10 to -20 fs
-   * - derated, R2
+   * - release 1.2, R2
      - fast
      - -8 to -21 fs
      - -10 to -20 fs
-   * - derated, R3
+   * - release 1.2, R3
      - slow
      - -9 to -21 fs
      - -9 to -21 fs
-   * - derated, R3
+   * - release 1.2, R3
      - fast
      - -7 to -21 fs
      - -10 to -20 fs
+   * - R3-dev
+     - slow
+     - -9 fs to -4.210 ps
+     - -9 fs to -4.541 ps
+   * - R3-dev
+     - fast
+     - -7 fs to -4.186 ps
+     - -10 fs to -4.380 ps
+
+With the outputs at the other loads of the check, release 1.2's views fail
+on run R3's layout at every load and both corners, and those of run R3-dev
+pass. The table gives the largest difference at each load, over the
+outputs and their transitions. Release 1.2's views read up to 5.4 ps more
+setup slack than flat timing at 100 fF at slow (``scan_out[2]``) and up to
+3.0 ps more hold slack at fast (``scan_out[2]``). Run R3-dev's read 3.4 to
+4.6 ps less at every output, nearly all of it the 4 ps margin. Read at
+every whole femtofarad from 0 to 100 fF (``HANDOFF_CHECK_LOADS``, 36
+minutes), they passed at all 101 loads at both corners, with the outputs
+1.7 to 6.6 ps below flat timing. The least margin is that of
+``scan_out[2]`` at 96 fF, hold at fast, just past a step of its flat
+timing.
+
+.. list-table:: Largest view minus flat timing at an output (ps), release
+   1.2's views / run R3-dev's, on run R3's layout
+   :header-rows: 1
+
+   * - load
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - 0 fF
+     - +0.07 / -4.01
+     - +0.72 / -4.01
+     - +0.19 / -4.01
+     - +0.60 / -4.01
+   * - 3 fF
+     - +0.29 / -3.44
+     - +0.52 / -3.92
+     - +0.15 / -3.82
+     - +0.50 / -3.97
+   * - 10 fF
+     - -0.01 / -4.01
+     - -0.01 / -4.01
+     - -0.01 / -4.01
+     - -0.01 / -4.01
+   * - 27 fF
+     - +0.52 / -3.92
+     - +1.03 / -3.84
+     - +0.51 / -3.95
+     - +0.03 / -3.97
+   * - 48 fF
+     - +0.25 / -3.76
+     - +0.23 / -3.86
+     - +0.04 / -3.98
+     - +0.02 / -4.00
+   * - 74 fF
+     - +1.67 / -3.62
+     - +0.81 / -3.95
+     - +0.26 / -3.61
+     - +0.80 / -3.98
+   * - 91 fF
+     - +4.19 / -3.94
+     - +1.21 / -3.90
+     - +0.45 / -3.99
+     - +1.84 / -3.87
+   * - 100 fF
+     - +5.43 / -4.01
+     - +1.46 / -4.01
+     - +3.42 / -4.01
+     - +2.99 / -4.01
 
 Flat timing in the hand-off matches sign-off's timing of run R3. Its worst
 slacks in ``func`` equal those of sign-off's report to the last digit, setup
@@ -747,10 +851,11 @@ The chip level must allow for the following:
 
 * Each check arc holds one value, for the input slew that the
   ``sg13g2_buf_4`` gives in the layout.
-* Between and beyond the two loads the clock-to-output tables follow flat
-  timing closely but not exactly. On run R2 at slow they read up to 1.4 ps
-  more slack than flat timing at 3 and 25 fF, and up to 3.1 ps more at
-  100 fF.
+* From 0 to 100 fF the clock-to-output arcs read less slack than flat
+  timing on run R3-dev, 3.4 to 4.6 ps at the loads of the check and 1.7 to
+  6.6 ps at every whole femtofarad, most of it the 4 ps margin for the
+  timer's steps. Beyond 100 fF they follow the model's derated slope and
+  were not compared with flat timing.
 * The resets are bounded only by ``set_max_delay`` with the clock latency
   ignored (section Clocks, resets and budgets), so their recovery arcs hold
   the path and the recovery time without the insertion delay (+0.529 ns at

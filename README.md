@@ -99,7 +99,7 @@ of hold at fast.
 | four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, R3; B7 |
 | TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R2, R3; B3 |
 | IR report and layout report | pass; R3's worst drop 16.6 mV on VSS at 1.25 times the sustained load (13.3 mV at it, limit 24.0 mV), worst current density 0.40 of the limit on a `VDD` Metal1 rail (R2: 21.2 mV, 0.44) | R2, R3 |
-| hand-off views | R3: `make handoff HANDOFF_RUN=R3` HANDOFF PASS, each of the 246 clocked ports 7 to 21 fs below flat timing as sign-off times it, at both corners and both loads; R2's layout: HANDOFF PASS with these scripts; R2's own views fail the check at both corners | R3, R2 |
+| hand-off views | R3-dev (R3's layout, scripts of 3a29ec3): `make handoff HANDOFF_RUN=R3-dev` HANDOFF PASS, no clocked port above flat timing as sign-off times it with the outputs at 10 fF and at seven loads from 0 to 100 fF, at both corners (inputs 7 to 23 fs below, outputs 3.4 to 4.6 ps); release 1.2's views (R3) fail that check at every load but 10 fF; R2's layout: HANDOFF PASS with release 1.2's scripts | R3-dev, R3, R2 |
 | release bars | `signoff run signoff/drogue_spm.toml --release` on run R3's build at f5f638a: SIGNOFF PASS, 29 passed; on R2's and R1's builds: SIGNOFF PASS | R3, R2, R1 |
 | floorplan and scan targets | 23 of 23 items of the layout check on B8's placement (R3's is the same), `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
 
@@ -152,11 +152,11 @@ of hold at fast.
 - The layout has no metal or active fill, and the kit's density rules were
   not checked (sign-off's note on runs R1, R2, B8 and R3: density was not
   checked). Fill and the density check are left to the chip level.
-- The hand-off timing views were checked against flat timing at 10 and
-  50 fF on the outputs; at 100 fF their clock-to-output reads up to 3.1 ps
-  more slack than flat timing (read once at slow, on an earlier layout),
-  and the scaled insertion delays and other tools' reading of the early
-  and late output arcs were not checked.
+- The hand-off timing views are derived and checked for output loads of
+  0 to 100 fF (integration notes, section Hand-off views); beyond 100 fF
+  their clock-to-output tables were not compared with flat timing, and the
+  scaled insertion delays and other tools' reading of the early and late
+  output arcs were not checked.
 - Peak power is read over the workload run's sustained phase, 38.4 us of
   full-rate traffic, from a simulation without cell delays: glitch power
   is left out, and the IR analysis is static, with no dynamic drop. The
