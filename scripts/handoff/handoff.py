@@ -295,11 +295,12 @@ def liberty_cell(path):
     cells = [group for group in groups if group[0] == "cell"]
     if len(cells) != 1 or cells[0][1] != [DESIGN]:
         raise Failure(f"{path} holds no single cell {DESIGN}")
-    ports, arcs = {}, {}
+    ports, arcs, capacitances = {}, {}, {}
 
     def pin(name, attributes, inner, direction=None):
         values = dict(attributes)
         ports[name] = values.get("direction", direction)
+        capacitances[name] = (values.get("capacitance"), values.get("max_capacitance"))
         for kind, _, timing_attributes, tables in inner:
             if kind != "timing":
                 continue
@@ -319,7 +320,55 @@ def liberty_cell(path):
             for inner_kind, inner_arguments, inner_attributes, pin_inner in inner:
                 if inner_kind == "pin":
                     pin(inner_arguments[0], inner_attributes, pin_inner, values.get("direction"))
-    return ports, buses, arcs
+    return ports, buses, arcs, capacitances
+
+
+# the library's capacitance unit in pF
+def capacitance_unit(path, attributes):
+    unit = dict(attributes).get("capacitive_load_unit")
+    scales = {"ff": 0.001, "pf": 1.0}
+    if not isinstance(unit, list) or len(unit) != 2 or unit[1].lower() not in scales:
+        raise Failure(f"{path} gives no capacitive_load_unit in fF or pF")
+    try:
+        return float(unit[0]) * scales[unit[1].lower()]
+    except ValueError:
+        raise Failure(f"{path}: unreadable capacitive_load_unit {unit}")
+
+
+# the largest load of the chip level on top of the pin's own capacitance,
+# in the library's unit
+def load_limit(capacitance, unit):
+    return round(float(capacitance) + LOAD_RANGE / unit, 6)
+
+
+# every output must carry its load limit as max_capacitance
+def load_limit_check(path):
+    library = liberty_tree(require(path).read_text())
+    unit = capacitance_unit(path, library[2])
+    ports, _, _, capacitances = liberty_cell(path)
+    outputs = sorted(name for name, direction in ports.items() if direction == "output")
+    if not outputs:
+        raise Failure(f"{path} has no output pin")
+    problems = []
+    for name in outputs:
+        capacitance, limit = capacitances[name]
+        try:
+            expected = load_limit(capacitance, unit)
+        except (TypeError, ValueError):
+            problems.append(f"{name} has no readable capacitance")
+            continue
+        if limit is None:
+            problems.append(f"{name} has none, {expected:g} expected")
+            continue
+        try:
+            if not math.isclose(float(limit), expected, rel_tol=1e-6):
+                problems.append(f"{name} has {limit}, {expected:g} expected")
+        except ValueError:
+            problems.append(f"{name} has an unreadable {limit}")
+    if problems:
+        raise Failure(f"timing view {Path(path).name}: {len(problems)} of {len(outputs)} outputs without a max_capacitance "
+                      f"{LOAD_RANGE * 1000:g} fF above their own capacitance, first {problems[0]}")
+    return len(outputs)
 
 
 # linear between the nearest two points, as the timer reads a table, and
@@ -348,6 +397,12 @@ def table_value(tables, names, load):
 # write_timing_model leaves the cell's area without its semicolon and gives
 # the supply pins as plain inputs. Both are mended, so that stricter readers
 # take the view and the chip level sees VDD and VSS as its supply.
+# Each output is given a max_capacitance, so that a chip-level tool flags a
+# load beyond the range that the views are derived and checked over. The
+# timer counts the pin's own capacitance, the net inside the block, in the
+# load that it holds against the limit, so the limit is the largest load of
+# the chip level plus that capacitance. A bare 100 fF would be exceeded on
+# scan_out[5] with no load at all.
 def finish_liberty(path):
     text = require(path).read_text()
     text = re.sub(r"^(\s*area : [0-9.]+)\s*$", r"\1;", text, flags=re.M)
@@ -363,6 +418,11 @@ def finish_liberty(path):
                               f'{m.group(1)}voltage_name : "{net}";\n', text)
         if count != 1:
             raise Failure(f"no plain pin {net} in {path} to make a supply pin")
+    unit = capacitance_unit(path, liberty_tree(text)[2])
+    text, count = re.subn(r'(pin\("[^"]+"\) \{\n(\s*)direction : output;\n\s*capacitance : ([0-9.]+);\n)',
+                          lambda m: f"{m.group(1)}{m.group(2)}max_capacitance : {load_limit(m.group(3), unit):g};\n", text)
+    if count == 0:
+        raise Failure(f"no output pin in {path} to give a max_capacitance")
     Path(path).write_text(text)
 
 
@@ -546,7 +606,7 @@ def derate_liberty(model, reference, reference_sdc, flat_loads, model_timing, ch
 
 
 def write_wrapper(view, target):
-    ports, buses, _ = liberty_cell(view)
+    ports, buses, _, _ = liberty_cell(view)
     singles = sorted(name for name in ports if "[" not in name)
     names = singles + sorted(buses)
     lines = [f"module {DESIGN}_view ({', '.join(names)});"]
@@ -578,7 +638,7 @@ def compare_liberty(corner, reference_path, view_path, model_path, check_sdc, vi
         elif command.startswith("set_case_analysis"):
             held.update(re.findall(r"get_ports \{([^}]+)\}", command))
     load = output_load(check_sdc)
-    _, _, arcs = liberty_cell(view_lib)
+    _, _, arcs, _ = liberty_cell(view_lib)
     clocked.update(name for name, groups in arcs.items()
                    if any(kind not in ("min_clock_tree_path", "max_clock_tree_path") for _, kind, _, _ in groups))
 
@@ -883,6 +943,17 @@ def tilted_liberty(source, target, pin, near_load, load, drop):
     Path(target).write_text(text[:table.start(2)] + ",".join(f"{value:.5f}" for value in lowered) + text[table.end(2):])
 
 
+# the max_capacitance of one output set to limit, or removed if limit is
+# None
+def limited_liberty(source, target, pin, limit):
+    text = require(source).read_text()
+    match = re.compile(rf'pin\("{re.escape(pin)}"\) \{{\n(?:(?!\s*timing\(\)).*\n)*?(\s*max_capacitance : [0-9.]+;\n)').search(text)
+    if not match:
+        raise Failure(f"no max_capacitance of {pin} in {source}")
+    line = "" if limit is None else re.sub(r"[0-9.]+;", f"{limit:g};", match.group(1))
+    Path(target).write_text(text[:match.start(1)] + line + text[match.end(1):])
+
+
 def short_chain_file(source, target, chain=2, position=9):
     lines = require(source).read_text().splitlines()
     header = next(k for k, line in enumerate(lines) if line.startswith(f"chain {chain} "))
@@ -1002,6 +1073,13 @@ def view_failures(checks, corner, view, label, model_label=None, load=None):
     failures, lines, extremes, count = compare_liberty(
         corner, flat, checks / f"{label}_{corner}.tsv", checks / f"{model_label}_{corner}.tsv" if model_label else None,
         checks / f"{label}_{corner}.sdc", view, table)
+
+    # no output over its limit within the chip level's range
+    over = read_timing(checks / f"{label}_{corner}.tsv", flat=False).get("max_capacitance_violations")
+    if over is None or not over.isdigit():
+        raise Failure(f"{label}_{corner}.tsv gives no count of outputs over their max_capacitance")
+    if int(over) and output_load(checks / f"{label}_{corner}.sdc") <= LOAD_RANGE:
+        failures.insert(0, f"over their max_capacitance: {over} pins")
     if failures:
         raise Failure(f"timing view {view.name}: {len(failures)} differences, first {failures[0]} "
                       f"(view minus flat, ps: {spans(extremes)}; table {table})")
@@ -1021,6 +1099,13 @@ def liberty_check(checks, corner, view, label, lef, model_label=None, load=None)
 # load; every load is checked and reported before a failure is raised
 def view_checks(checks, corner, view, label, lef, model_label=None, loads=CHECK_LOADS):
     summary, tables, failed = [], [], []
+    try:
+        count = load_limit_check(view)
+        summary.append(f"timing view {corner}, output load limit: PASS, each of the {count} outputs has a "
+                       f"max_capacitance {LOAD_RANGE * 1000:g} fF above its own capacitance")
+    except Failure as failure:
+        summary.append(f"timing view {corner}, output load limit: FAIL, {failure}")
+        failed.append(f"{corner} on max_capacitance")
     for load in (None,) + tuple(loads):
         name = label if load is None else f"{label}_{load_name(load)}"
         try:
@@ -1210,6 +1295,15 @@ def main():
                    output_load(checks / "reference_func_slow.sdc"), LOAD_RANGE, 0.005)
     summary.append(expect_failure(f"timing view with the latest rise of alm_valid 5 ps short at {LOAD_RANGE * 1000:g} fF",
                                   lambda: liberty_check(checks, "slow", checks / "bad_tilt.lib", "bad_tilt", lef,
+                                                        load=LOAD_RANGE)))
+    limited_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_no_limit.lib", "rec_valid", None)
+    summary.append(expect_failure("timing view without the max_capacitance of rec_valid",
+                                  lambda: load_limit_check(checks / "bad_no_limit.lib")))
+    limited_liberty(out / f"{DESIGN}_slow.lib", checks / "bad_limit.lib", "scan_out[5]", LOAD_RANGE)
+    summary.append(expect_failure(f"timing view with the max_capacitance of scan_out[5] at {LOAD_RANGE * 1000:g} fF, "
+                                  "without its own capacitance", lambda: load_limit_check(checks / "bad_limit.lib")))
+    summary.append(expect_failure(f"the same view timed with the outputs at {LOAD_RANGE * 1000:g} fF",
+                                  lambda: liberty_check(checks, "slow", checks / "bad_limit.lib", "bad_limit", lef,
                                                         load=LOAD_RANGE)))
 
     # check: chain order against the netlist

@@ -1,8 +1,9 @@
 # the block by its timing view and abstract alone, inside a wrapper that
 # takes each port out to a port of its own, with the constraints resolved to
-# numbers at this corner: each port's slacks, in the form of timing.tcl, and
-# each arc's, from an input to the checks of one clock or from the launch of
-# one clock to an output, named by the clock's port
+# numbers at this corner: each port's slacks, in the form of timing.tcl, the
+# number of pins over their max_capacitance, and each arc's slacks, from an
+# input to the checks of one clock or from the launch of one clock to an
+# output, named by the clock's port
 source [file dirname [info script]]/lib.tcl
 handoff_require {HANDOFF_CORNER HANDOFF_TECH_LEF HANDOFF_LEF HANDOFF_VIEW HANDOFF_WRAPPER HANDOFF_SDC HANDOFF_TIMING}
 
@@ -18,6 +19,7 @@ set out [open $::env(HANDOFF_TIMING) w]
 puts $out "corner\t$::env(HANDOFF_CORNER)"
 puts $out "view\t$::env(HANDOFF_VIEW)"
 handoff_port_slacks $out
+puts $out "max_capacitance_violations\t[sta::max_capacitance_violation_count]"
 
 # arcs, one clock at a time
 foreach port [handoff_data_ports] {
