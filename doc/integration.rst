@@ -551,11 +551,15 @@ extraction of the same layout (``HANDOFF_SIGNOFF_SPEF``, by default
 copy of its view in a self-test: an abstract with a pin moved by 0.48 um or
 without its Metal5 obstruction, a timing view as ``write_timing_model``
 writes it, one with a setup arc 0.2 ns longer and one with a hold arc 2 ps
-shorter, one whose latest rise at an output is 5 ps short at 100 fF, a
-chain order without one flop or with a ``clk`` flop listed in
-``ring_clk``, constraints that source a helper or have ``clk`` 0.5 ns
-faster, and a manifest of a folder without the GDS. All but the rise 5 ps
-short were refused on runs R2 and R3, and all on run R3-dev.
+shorter, one whose latest rise at an output is 5 ps short at 100 fF, one
+without the ``max_capacitance`` of ``rec_valid``, one with a bare 100 fF as
+that of ``scan_out[5]`` (refused by the attribute check and again when
+timed at 100 fF), a chain order without one flop or with a ``clk`` flop
+listed in ``ring_clk``, constraints that source a helper or have ``clk``
+0.5 ns faster, and a manifest of a folder without the GDS. All but the rise
+5 ps short were refused on runs R2 and R3, and all on run R3-dev. The two
+copies with load limits were first made on run R3-dev2, which refused every
+copy.
 
 The views described here were built by run R3-dev from the layout and
 sign-off results of run R3, release 1.2 (commit f5f638a, whose layout is
@@ -563,7 +567,12 @@ that of 08f83fb), on the frozen outline, with the scripts of commit
 3a29ec3 and the timing views described below. ``make handoff
 HANDOFF_RUN=R3-dev`` ended with ``HANDOFF PASS`` after 19 minutes (run R3:
 12 minutes), of which the readings of flat timing at 26 loads a corner
-took 9, and every self-test's broken copy was refused. Release 1.2's own
+took 9, and every self-test's broken copy was refused. Run R3-dev2 wrote
+the views again from the same layout with the scripts of commit 9da646d,
+which add the outputs' load limit. It ended with ``HANDOFF PASS`` after 17
+minutes, every broken copy was refused, its check read the same
+differences as R3-dev's at every load, and its timing views differ from
+R3-dev's only in the ``max_capacitance`` lines. Release 1.2's own
 views, those of run R3, fail the timing view check at every load but the
 constraints' 10 fF (below). Release 1.1 (run R2, commit 72cfd19) passed
 release 1.2's checks with release 1.2's scripts; its own views, written
@@ -657,6 +666,15 @@ the net inside the block included) would allow transitions near 2 ns and is
 not used as the bound. The timing views are derived and checked over this
 range (below), and not beyond it.
 
+Every output of both timing views declares the 100 fF limit as its
+``max_capacitance``, written 100 fF above the pin's own ``capacitance``.
+That capacitance stands for the net inside the block, and the timer counts
+it in the load that it holds against the limit (a bare 100 fF would be
+exceeded at ``scan_out[5]``, 352 fF at slow, with no load at all).
+OpenSTA, reading the views of run R3-dev2 with the same load on every
+output, reported no output over its limit at 100 fF and all 91 at 102 fF.
+The views of runs R2, R3 and R3-dev carry no ``max_capacitance``.
+
 OpenSTA's ``write_timing_model`` does not apply ``set_timing_derate``. It
 moves the constraints' derates aside while it times the block and restores
 them afterwards, and on the layout of run R2 it wrote the same model, byte
@@ -720,8 +738,10 @@ port and for each transition, the view must read no more slack than flat
 timing (within the 1 fs of the slack files) and at most 50 ps less. It is
 made with every output at the constraints' 10 fF and again at 0, 3, 27,
 48, 74, 91 and 100 fF, all but the ends of the range between points of the
-tables. No two outputs share a net, so a mix of loads at the chip level
-reads each output as the check does. ``make handoff-timing-check
+tables. The check also requires every output's ``max_capacitance``, and it
+fails where the view's own session reads an output over that limit at a
+load of the range. No two outputs share a net, so a mix of loads at the
+chip level reads each output as the check does. ``make handoff-timing-check
 HANDOFF_VIEWS=DIR`` runs the same check on the views of an earlier hand-off,
 against the layout of ``HANDOFF_RESULTS``, and writes its tables to
 ``HANDOFF_DIR``. ``HANDOFF_CHECK_LOADS`` replaces the check's loads with
