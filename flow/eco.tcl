@@ -16,15 +16,36 @@ if { [info exists ::env(ECO_ROUND)] } {
   if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
     source $::env(PLATFORM_DIR)/derate.tcl
   }
-  source $::env(LAYER_PARASITICS_FILE)
+  if { [llength $::env(CORNERS)] > 1 } {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    # one corner: its own layer values, and the wire values that the flow's
+    # file gives it
+    source $::env(FLOW_DIR)/rc_$::env(CORNERS).tcl
+    set stream [open $::env(LAYER_PARASITICS_FILE)]
+    foreach line [split [read $stream] "\n"] {
+      if { [string match "set_wire_rc -corner $::env(CORNERS) *" $line] } {
+        eval $line
+      }
+    }
+    close $stream
+  }
 }
 
 set block [ord::get_db_block]
 
 # port budgets follow the built tree
-set ::clock_tree_built 1
-source $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so the fourth round reads them only
+# once its extraction is in, as sign-off does.
+proc eco_constraints { } {
+  set ::clock_tree_built 1
+  uplevel #0 { source $::env(TREE_SDC_FILE) }
+  set_propagated_clock [all_clocks]
+}
+if { ![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ne "fourth" } {
+  eco_constraints
+}
 
 # parasitics from a session of its own (flow/eco_extract.tcl)
 proc eco_extract { odb label } {
@@ -32,7 +53,7 @@ proc eco_extract { odb label } {
   exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_PREFIX=$prefix \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     -log $::env(LOG_DIR)/eco_extract_$label.log $::env(FLOW_DIR)/eco_extract.tcl
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
@@ -65,7 +86,7 @@ proc eco_fanout_violations { } {
 }
 
 proc eco_report { label } {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     puts [format "ECO %s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
       $label $corner [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
@@ -251,9 +272,12 @@ proc eco_repair_timing { } {
 }
 
 # a later round in a session of its own, whose lines join this log
-proc eco_child { round input output } {
+proc eco_child { round input output { corners "" } } {
   set log $::env(LOG_DIR)/eco_round_$round.log
-  exec -ignorestderr env ECO_ROUND=$round ECO_ROUND_IN=$input ECO_ROUND_OUT=$output \
+  if { $corners eq "" } {
+    set corners $::env(CORNERS)
+  }
+  exec -ignorestderr env ECO_ROUND=$round ECO_ROUND_IN=$input ECO_ROUND_OUT=$output CORNERS=$corners \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) -log $log $::env(FLOW_DIR)/eco.tcl
   set stream [open $log r]
   foreach line [split [read $stream] "\n"] {
@@ -292,7 +316,18 @@ proc eco_run_first { } {
   # Third round: slew, capacitance and fanout after the last timing change,
   # on the wires of the second. Run B3 ended with two flip-flop outputs over
   # their capacitance limit after a round that repaired timing only.
-  eco_child third $::env(OBJECTS_DIR)/eco_second.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_child third $::env(OBJECTS_DIR)/eco_second.odb $::env(OBJECTS_DIR)/eco_third.odb
+
+  # Fourth round: hold at the fast corner alone, in mode func, with the
+  # constraints read after the extraction, as sign-off reads them. The port
+  # delays count from the register nearest the mean clock arrival, which
+  # the earlier rounds chose before their extraction was in, with both
+  # corners loaded and the test inputs free; on run R5 sign-off read the
+  # ch_data[17] input at +0.042 ns of fast hold where this stage had read
+  # +0.06 ns.
+  set ::env(SIGNOFF_MODE) func
+  eco_child fourth $::env(OBJECTS_DIR)/eco_third.odb $::env(RESULTS_DIR)/6_1_fill.odb fast
+  unset ::env(SIGNOFF_MODE)
 }
 
 proc eco_run_second { } {
@@ -302,6 +337,38 @@ proc eco_run_second { } {
     eco_repair_timing
   }
   orfs_write_db $::env(ECO_ROUND_OUT)
+}
+
+# port names
+# A net that keeps a port's name after a buffer has taken that port over
+# is written into the netlist as the port itself, which reads as a loop
+# through the buffer and two drivers on the port. Such a net is renamed.
+proc eco_port_names { } {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [[ord::get_db_block] findNet [$bterm getName]]
+    if { $net ne "NULL" && [$bterm getNet] ne $net } {
+      puts "ECO: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+      $net rename "[$bterm getName]_inner"
+    }
+  }
+}
+
+proc eco_run_fourth { } {
+  eco_extract $::env(ECO_ROUND_IN) third
+  eco_constraints
+  eco_report "after the third round, fast corner alone"
+  eco_round fourth {
+    set_dont_use $::weak_cells
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
+    unset_dont_use $::weak_cells
+  }
+  eco_port_names
+  orfs_write_db $::env(ECO_ROUND_OUT)
+  eco_extract $::env(ECO_ROUND_OUT) final
+  eco_report "after repair, fast corner alone"
+  report_checks -path_delay min -group_path_count 20 -format end \
+    > $::env(REPORTS_DIR)/eco_hold_final.rpt
 }
 
 proc eco_run_third { } {
@@ -316,18 +383,7 @@ proc eco_run_third { } {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-  # port names
-  # A net that keeps a port's name after a buffer has taken that port over
-  # is written into the netlist as the port itself, which reads as a loop
-  # through the buffer and two drivers on the port. Such a net is renamed.
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [[ord::get_db_block] findNet [$bterm getName]]
-    if { $net ne "NULL" && [$bterm getNet] ne $net } {
-      puts "ECO: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
-      $net rename "[$bterm getName]_inner"
-    }
-  }
-
+  eco_port_names
   orfs_write_db $::env(ECO_ROUND_OUT)
   eco_extract $::env(ECO_ROUND_OUT) after
   eco_report "after repair"
