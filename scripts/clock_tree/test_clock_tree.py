@@ -262,7 +262,7 @@ class Table(unittest.TestCase):
                     return lines
             for index, line in enumerate(lines):
                 if line.startswith("cell\t") and "\tclkbuf_leaf_" in line:
-                    lines[index] = re.sub(r"\tclkbuf_leaf_\w+", "\tclkload99999", line, count=1)
+                    lines[index] = re.sub(r"\tclkbuf_leaf_[^\t]+", "\tclkload99999", line, count=1)
                     return lines
             raise AssertionError("no dummy load or leaf in the dump")
         typical = altered(settings["typical"], "renamed.tsv", change)
