@@ -1244,3 +1244,17 @@ The smaller clock tree (section Clock tree) lowers the peak. Run B8 read
 12.8 mV and 13.3 mV measured (1.07% and 1.11%). The power grid script's
 notes give the derivation at B8's current in the release commit and at
 R3's after it.
+
+Release 1.3's outline shortens the TopMetal1 straps from 1950 to about
+1880 um (4.9 ohm), while the number of straps, their pitch and the supply
+pins stay as they are. Run R5 read 133.3 mW on that outline (clock 27.4),
+111.1 mA a rail, so a strap carries 3.0 mA and its far end drops 7.4 mV,
+0.3 mV less than on R3's core; the estimate is 10.6 mV on ``VDD`` and
+12.4 mV on ``VSS``. R5 measured 11.6 mV (0.97%) and 12.5 mV (1.04%) at the
+sustained load, and 14.5 mV and 15.6 mV at 1.25 times it against the
+limit of 24.0 mV. The worst ``VSS`` point lay in the north band (y 1690
+um), 1631 um from the supply pins, and the worst ``VDD`` point at y 1202
+um, with 13.7 mV in the north band. At 1.25 times the load the worst
+current density was 0.35 of the 70% limit, on a ``VSS`` Metal1 rail
+(R3: 0.40 on a ``VDD`` rail), and no strap or cut above Metal1 exceeded
+0.15 of it (the project's IR report on R5).

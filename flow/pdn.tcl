@@ -5,16 +5,16 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Sizing, at the peak power of release 1.2 (run R3), 133.7 mW (111.4 mA a
-# rail at 1.2 V), the workload's sustained phase at typical, against the
-# 19.2 mV budget (1.6%) on the 2636 x 1958 um core, with current density at
-# 1.25 times that (139.3 mA):
+# Sizing, at the peak power of run R5 (release 1.3's outline), 133.3 mW
+# (111.1 mA a rail at 1.2 V), the workload's sustained phase at typical,
+# against the 19.2 mV budget (1.6%) on the 2636 x 1888 um core, with
+# current density at 1.25 times that (138.9 mA):
 #
 # TopMetal1 (21 mohm/sq), 8 um straps, one per net every 70 um: 37 a net,
-#   3.0 mA each, 5.1 ohm over 1950 um; fed from the south and drawn along
-#   the length, the far end drops I R / 2 = 7.7 mV.
+#   3.0 mA each, 4.9 ohm over 1880 um; fed from the south and drawn along
+#   the length, the far end drops I R / 2 = 7.4 mV.
 # TopMetal2 (14.5 mohm/sq), 10 um straps in VDD/VSS pairs 5 um apart every
-#   70 um, and five 30 um pins a net at 22.3 mA. A pin feeds one strap of
+#   70 um, and five 30 um pins a net at 22.2 mA. A pin feeds one strap of
 #   its net directly; the rest of its 527 um share reaches the other straps
 #   along the southern pair, 9.6 mA falling to nothing over 264 um: 1.8 mV.
 #   Each strap then takes its 3.0 mA through the 20 TopVia2 cuts of its
@@ -24,15 +24,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails (Metal1, 0.44 um, 0.31 ohm/um) are tied down at most 35 um from a
 #   stack, 0.05 mV at the mean density; stacks of two cuts a level (20 ohm
 #   a cut, 4 on TopVia1, 42 ohm in all) carry 17 uA: 0.73 mV.
-# Totals: VDD 10.9 mV, VSS 12.7 mV. The rest of the budget covers Metal5
-#   at the SRAMs and clusters of load (five times the mean density at the
-#   stacks and rails adds 3.2 mV). Run R3 measured 12.8 mV on VDD and
-#   13.3 mV on VSS.
-# Density at 139.3 mA, against 70% of DCCURRENTDENSITY: an end pin serves
-#   up to a quarter of the width, 34.8 mA in 30 um of TopMetal2 (1.2 mA/um
+# Totals: VDD 10.6 mV, VSS 12.4 mV. The rest of the budget covers Metal5
+#   at the SRAMs and clusters of load. Run R5 measured 11.6 mV on VDD and
+#   12.5 mV on VSS.
+# Density at 138.9 mA, against 70% of DCCURRENTDENSITY: an end pin serves
+#   up to a quarter of the width, 34.7 mA in 30 um of TopMetal2 (1.2 mA/um
 #   of 11.2), and for VSS in its 28 um plate (1.2 of 10.5) and 60 TopVia2
 #   cuts (0.58 mA of 7.0 a cut); a rail carries 11 uA (of 0.31 mA), a stack
-#   cut 11 uA (of 0.28 mA on Via1 to Via4).
+#   cut 11 uA (of 0.28 mA on Via1 to Via4). R5 read at most 0.35 of the
+#   limit, on a VSS Metal1 rail.
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE
