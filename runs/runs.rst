@@ -305,3 +305,53 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.38
      - 51.7%
+   * - P12
+     - ae65be4
+     - placement and global route of the 2656 x 1908 um outline with release 1.2's tree hooks (runs/outline_p12.rst); layout check 23 of 23; the pipeline gate's enable at -0.18 ns in func at global route
+     - -0.384 (global route, flow constraints)
+     - -0.384
+     - +0.094 slow, +0.040 fast (global route)
+     - 0
+     - not routed
+     - 1.28 (placed)
+     - 51.5% (placed)
+   * - K4
+     - 0d29525 without the gate enables and margins
+     - tree and global route on P12's placement with every far clock load chained (runs/outline_p12.rst)
+     - -0.695 (global route, flow constraints)
+     - -0.765
+     - +0.135 slow, +0.040 fast (global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - K5
+     - 0d29525 and faa26d7
+     - tree and global route on P12's placement with chains, buffered clock-gate enables and a 0.10 ns setup margin (runs/outline_p12.rst); func +0.19 ns at global route
+     - -0.089 (global route, flow constraints)
+     - -0.286
+     - +0.135 slow, +0.040 fast (global route)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - R5
+     - faa26d7
+     - make signoff from a clean clone on the new outline (runs/back_r5.rst); every check passed but record (the outline's figures are new); own scripts passed but the clock-tree table (3 clock nets over 225 ps at slow, 6 over 150 ps at typical, nets routed round macro columns) and its self-test (a fault of the test); fast hold +0.042 ns on the ch_data[17] input, under the release's +0.05 ns
+     - +0.348
+     - 0
+     - +0.170 slow, +0.042 fast
+     - 0
+     - 0 (main deck)
+     - 1.37
+     - 53.4%
+   * - R5, second pass
+     - acf6249
+     - make signoff on R5's build after the fourth ECO round (hold at the fast corner alone, mode func, constraints read after extraction) and the clock-tree self-test's fix; flow kept through routing; every check passed but record, recorded from this build (runs/signoff.csv); own scripts passed but the clock-tree table; fast hold +0.043 ns, the repair's estimate reading these inputs high
+     - +0.349
+     - 0
+     - +0.175 slow, +0.043 fast
+     - 0
+     - 0 (main deck)
+     - 1.37
+     - 53.4%

@@ -10,10 +10,11 @@ ring. It is one flat block, `drogue_spm`, in IHP SG13G2 with a 120 MHz core
 clock, 14 SRAM macros and about 64,000 logic cells (sign-off's size check
 counts 63,705 at release 1.2's synthesis, run R3, and 64,025 at release
 1.1's, run R2, buffers and ties aside; some 89,000 standard cells after
-routing), on a die of 2656 x 1978 um, built from SystemVerilog RTL with
+routing), on a die of 2656 x 1908 um from release 1.3 on (2656 x 1978 um
+for releases 1.0 to 1.2), built from SystemVerilog RTL with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-[![routed layout of run R3, release 1.2](runs/routed_r3_small.png)](runs/routed_r3.png)
+[![routed layout of run R5, release 1.3 candidate](runs/routed_r5_small.png)](runs/routed_r5.png)
 
 | release | commit | run | verdicts |
 |---|---|---|---|
@@ -21,66 +22,58 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 | 1.1 | 72cfd19 (tag `v1.1`) | R2 (`runs/back_r2.rst`) | SIGNOFF PASS; `--release` SIGNOFF PASS (29 passed); HANDOFF PASS |
 | 1.0 | b64938b (tag `v1.0`) | R1 (`runs/back_r1.rst`) | the same verdicts as 1.1, but at the sustained load its `VSS` drop is 1.78%, over the 1.6% limit (`runs/peak_r1.rst`) |
 
-**Release 1.2 is commit f5f638a (tag `v1.2`), and it is signed off.** It
-recovers the clock network's power on release 1.1's outline, RTL function
-and limits: tree buffers by level (`sg13g2_buf_4` leaves, `sg13g2_buf_8`
-inner levels) without dummy loads, chains of buffers to flip-flops far
-from their tree buffer, tree buffers sized by the slew at their pins, a
-wider channel and a placement rule that keep each FFT stage on one side of
-every macro, the consistency unit's seeded-flag lookup from one-hot
-identifier registers, and hand-off timing views derived from sign-off's
-derated timing. Run R3 (`runs/back_r3.rst`) ran `make signoff` from a clean clone of
-commit 08f83fb, `build/` linked to an empty cache folder: every sign-off
-check and every own script passed but sign-off's record check, since
-`runs/signoff.csv` held run B8's figures and the endpoints under
-exceptions had gone from 4656 to 4654. The file was recorded from that
-build and committed as f5f638a, which differs from 08f83fb in that file
-and in the documents' text alone. `make signoff` in the same clone,
-checked out at f5f638a, found the flow stages up to date but the GDS
-merge, which it ran again from the same final database, then ran the whole
-sign-off and the own scripts again, and gave **SIGNOFF PASS** (29 passed)
-with every own script passing; `signoff run signoff/drogue_spm.toml
---release` on that build gave SIGNOFF PASS (29 passed, nothing open), and
-`make handoff HANDOFF_RUN=R3` gave HANDOFF PASS. Run R4, `make signoff`
-from a clean clone of f5f638a with `build/` linked to another empty cache
-folder, gave SIGNOFF PASS (29 passed) with every own script passing, a
-final database and netlist byte for byte R3's and every sign-off figure
-equal to R3's; the release bars and the hand-off were not run again on its
-build. Every target of the release's job is met (below).
+**Release 1.2 is commit f5f638a (tag `v1.2`), and it is signed off.**
+Run R3 (`runs/back_r3.rst`) ran `make signoff` from a clean clone of
+commit 08f83fb and passed every check but the record; the record was
+written from that build as f5f638a, on which `make signoff`, `--release`
+and `make handoff HANDOFF_RUN=R3` passed, and run R4 repeated it from a
+clean clone byte for byte.
+
+**Release 1.3 (area recovery) is not released yet.** Its outline, 2656 x
+1908 um at 53.4% utilization, and the fixes of the release 1.2 review are
+in main. Run R5 (`runs/back_r5.rst`), `make signoff` from a clean clone of
+faa26d7 on the new outline, passed every sign-off check but the record
+(the new outline's figures), and every own script but the clock-tree
+table. Two of the release's own targets are missed on R5's layout: fast
+hold is +0.043 ns against +0.05, and 6 clock nets are over the tree plan's
+150 ps at typical (3 over 225 ps at slow), routed round macro columns.
+The fixes of both are in main and have not yet been through a routed run
+(section What is open).
 
 ## Targets and results
 
 Figures are sign-off's, at slow, 1.08 V, 125 C with 5% OCV unless the row
-says otherwise, power at typical over the workload's sustained phase.
-Release 1.0 had the timing, area and scan figures of release 1.1.
+says otherwise, power at typical over the workload's sustained phase. The
+requirement column quotes the requirements (section Targets) where they
+set the target, and otherwise names the release whose job set it. Run R5's
+column is its second pass (runs/back_r5.rst), whose layout differs from
+the first in the fourth ECO round's ten hold buffers.
 
-| target | requirement | release 1.1: run R2, 72cfd19 | release 1.2: run R3, layout of 08f83fb |
+| target | requirement | release 1.2: run R3, layout of 08f83fb | release 1.3 candidate: run R5, second pass |
 |---|---|---|---|
-| core clock | 120 MHz, setup met in func and shift | +0.010 ns (func), +3.767 ns (shift) | +0.196 ns (func, `rec_ready`), +3.998 ns (shift) |
-| channel input | every path from `ch_data` at least +0.3 ns (release 1.2) | +0.010 ns | +1.016 ns |
-| hold | met at slow, typical and fast; at least +0.05 ns (release 1.2) | +0.056 / +0.088 / +0.054 ns | +0.061 / +0.078 / +0.054 ns |
+| core clock | "120 MHz at slow, 1.08 V, 125 C with 5% OCV" | +0.196 ns (func, `rec_ready`), +3.998 ns (shift) | +0.349 ns (func, `rec_ready`), +3.915 ns (shift) |
+| setup floor | at least +0.10 ns at func slow (releases 1.2 and 1.3) | +0.196 ns | +0.349 ns |
+| channel input | every path from `ch_data` at least +0.3 ns (releases 1.2 and 1.3) | +1.016 ns | +0.795 ns |
+| hold | "hold there and at fast"; at least +0.05 ns at every corner (releases 1.2 and 1.3) | +0.061 / +0.078 / +0.054 ns | +0.175 / +0.111 / **+0.043 ns**, missed at fast |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met in both modes | met in both modes |
-| clock | clock-pin slew at most 150 ps at typical, port registers near the mean arrival | 114 ps; port skew 0.29 ns (`clk`), 0.04 ns (`ring_clk`) | 90 ps; port skew 0.26 ns (`clk`, bound 0.5), 0.48 ns (`ring_clk`, bound 1.2) |
-| clock power | at most 42 mW (release 1.2) | 63.0 mW | 27.5 mW |
-| power | reported, peak = sustained workload; at most 150 mW (release 1.2) | 169.3 mW (clock 63.0, sequential 57.9, combinational 16.5, macros 32.0) | 133.7 mW (clock 27.5, sequential 57.7, combinational 16.5, macros 32.0) |
-| clock tree | (release 1.2: read by class and level) | 4,211 cells, 0.148 mm2; mean arrival 2.712 / 1.732 / 1.202 ns at slow / typical / fast; skew 0.41 ns | 2,949 cells, 0.056 mm2; mean arrival 3.035 / 1.896 / 1.279 ns; skew 0.57 ns (`runs/tree_r3.rst`) |
-| outline | die 2656 x 1978 um, fixed at RTL freeze | 53.4% routed (1.473 mm2, 90,086 cells) | 51.7% routed (1.382 mm2, 88,573 cells) |
-| alarm latency | at most 73 cycles | 71 cycles | 71 cycles |
-| spectrum refresh | every 768 cycles | 768 cycles | 768 cycles |
-| static IR drop | 1.6% per rail at peak power (2% at 1.25 times it) | VSS 1.42% (17.0 mV), VDD 1.19% | VSS 1.11% (13.3 mV), VDD 1.07% (12.8 mV); at 1.25 times 16.6 and 16.0 mV |
-| current density | under 70% of the LEF DC limit at 1.25 times peak power | worst 0.44 of that limit (Metal1 rail) | worst 0.40 of that limit (`VDD` Metal1 rail) |
+| clock pins | sign-off's 150 ps at typical; port registers near the mean arrival | 90 ps; port skew 0.26 ns (`clk`, bound 0.5), 0.48 ns (`ring_clk`, bound 1.2) | 93 ps; port skew 0.41 ns (`clk`, bound 0.5), 0.49 ns (`ring_clk`, bound 1.2) |
+| clock nets | every load pin at most 150 ps at typical and 225 ps at slow (release 1.3, specification section Clock tree) | 9 nets over at typical, 6 at slow, worst 0.334 / 0.386 ns (read on R3's layout with the release 1.3 table) | **6 nets over at typical, 3 at slow**, worst 0.231 / 0.305 ns, missed |
+| clock power | at most 30 mW (release 1.3) | 27.5 mW | 27.4 mW |
+| power | peak = the sustained workload; at most 138 mW (release 1.3) | 133.7 mW (clock 27.5, sequential 57.7, combinational 16.5, macros 32.0) | 133.3 mW (clock 27.4, sequential 57.7, combinational 16.3, macros 32.0) |
+| clock tree | read by class and level | 2,949 cells, 0.056 mm2; mean arrival 3.035 / 1.896 / 1.279 ns; skew 0.57 ns | 2,982 cells, 0.055 mm2; mean arrival 2.862 / 1.787 / 1.203 ns; skew 0.85 ns |
+| utilization | "Utilization 53%"; 53.0% to 54.0% on the release run (release 1.3) | 51.7% (1.382 mm2, 88,573 cells) | 53.4% (1.373 mm2, 88,085 cells) |
+| outline | die 5.020 to 5.115 mm2 (locked goal), aspect at most 1.5:1 (release 1.3) | 2656 x 1978 um, 5.254 mm2 | 2656 x 1908 um, 5.068 mm2, 1.39:1 |
+| global route | no overflow (release 1.3) | 0 | 0 |
+| alarm latency | "at most 73 cycles after an epoch's first channel estimate, with all 64 back to back" | 71 cycles | 71 cycles |
+| spectrum refresh | every 768 cycles (specification) | 768 cycles | 768 cycles |
+| static IR drop | "at most 2% per rail at 1.25 times peak power" (the specification keeps 1.6% at peak) | VSS 1.11% (13.3 mV), VDD 1.07% (12.8 mV); at 1.25 times 16.6 and 16.0 mV | VSS 1.04% (12.5 mV), VDD 0.97% (11.6 mV); at 1.25 times 15.6 and 14.5 mV |
+| current density | "under 70% of the technology LEF DC limit in every strap and via, at the same load" | worst 0.40 of that limit (`VDD` Metal1 rail) | worst 0.35 of that limit (`VSS` Metal1 rail) |
 
-The job's targets for release 1.2 were all met on run R3: clock network at
-most 42 mW (27.5), block at most 150 mW (133.7), setup at least +0.010 ns
-(+0.196), every path from `ch_data` at least +0.3 ns (+1.016), hold at
-least +0.05 ns at every corner (+0.054 at fast, the least), clock-pin slew
-at most 150 ps at typical (90), port skew, drop and current density inside
-their bounds, the die unchanged. The SRAM power (32.0 mW) and the drop and
-current density that draw it rest on the kit's typical Liberty view of
-each macro, the only corner at which the power check reads power. Run B8
-(`runs/back_b8.rst`, 1c29560), the first build of the planned tree, missed
-two of them: 205 ps on 7 `ring_clk` clock pins at typical, and +0.0486 ns
-of hold at fast.
+Release 1.3's targets are met on run R5 but two: fast hold (+0.043 ns,
+at `u_consist.u_seeded.lower[0]` from `ch_data[19]`) and the clock-net
+transitions. The SRAM power (32.0 mW) and the drop and current density
+that draw it rest on the kit's typical Liberty view of each macro, the
+only corner at which the power check reads power, and are estimates.
 
 ## Verification
 
