@@ -353,20 +353,36 @@ proc eco_port_names { } {
   }
 }
 
+# The repair times the paths that it changes on estimated wires, which
+# read these inputs' hold high: on run R5's layout it reached +0.062 ns on
+# its estimate where the routed and extracted result read +0.040 ns, and a
+# second pass on that extraction saw the path at +0.060 ns once it began
+# and added nothing. So each pass repairs 0.02 ns further beyond the
+# margin, and the round routes, extracts and passes again, up to three
+# times, until the extracted hold reaches the margin.
 proc eco_run_fourth { } {
   eco_extract $::env(ECO_ROUND_IN) third
   eco_constraints
   eco_report "after the third round, fast corner alone"
-  eco_round fourth {
-    set_dont_use $::weak_cells
-    unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -verbose
-    unset_dont_use $::weak_cells
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set ::eco_pass $pass
+    set worst [sta::worst_slack -scene fast -min]
+    if { $worst >= $::env(ECO_HOLD_MARGIN) } {
+      break
+    }
+    eco_round fourth_$pass {
+      set_dont_use $::weak_cells
+      unset_dont_use $::delay_cells
+      repair_timing -hold -hold_margin [expr { $::env(ECO_HOLD_MARGIN) + 0.02 * $::eco_pass }] -skip_pin_swap -verbose
+      unset_dont_use $::weak_cells
+    }
+    set pass_odb $::env(OBJECTS_DIR)/eco_fourth_$pass.odb
+    orfs_write_db $pass_odb
+    eco_extract $pass_odb fourth_$pass
+    eco_report "after pass $pass of the fourth round, fast corner alone"
   }
   eco_port_names
   orfs_write_db $::env(ECO_ROUND_OUT)
-  eco_extract $::env(ECO_ROUND_OUT) final
-  eco_report "after repair, fast corner alone"
   report_checks -path_delay min -group_path_count 20 -format end \
     > $::env(REPORTS_DIR)/eco_hold_final.rpt
 }
