@@ -381,8 +381,9 @@ on P12's placement (runs/outline_p12.rst), and R5 the release run
        coordinates. A chip floorplan of an earlier release must take the
        new abstract.
      - Run P12: die, rows and every pin read back from the placed database
-       into the integration notes. Run R5: the hand-off's abstract read
-       back pin by pin against the layout.
+       into the integration notes. The hand-off's abstract, which is read
+       back pin by pin against the layout, has not yet been built on the
+       new outline.
    * - R23
      - moderate
      - The grid's figures were still those of the 2636 x 1958 um core
@@ -390,7 +391,9 @@ on P12's placement (runs/outline_p12.rst), and R5 the release run
        the 1.9 mV by which the estimate missed R3's ``VDD`` drop.
      - Section Peak load gives the estimate at the new height beside the
        drop measured at the new peak.
-     - Run R5: static drop at the sustained load and at 1.25 times it.
+     - Run R5: 11.6 mV on ``VDD`` and 12.5 mV on ``VSS`` at the sustained
+       load (estimate 10.6 and 12.4 mV), 14.5 and 15.6 mV at 1.25 times
+       it, the worst ``VSS`` point in the north band.
    * - R24
      - moderate
      - Current density was shown at 1.25 times run B3's whole-run power,
@@ -398,7 +401,9 @@ on P12's placement (runs/outline_p12.rst), and R5 the release run
        the limit was estimated at 0.03.
      - The IR report reads every strap, rail and cut at 1.25 times the
        sustained load, and the release record gives the worst of each.
-     - Run R5: the project's IR report at 1.25 times the sustained load.
+     - Run R5, the project's IR report at 1.25 times the sustained load:
+       worst 0.35 of the limit on a ``VSS`` Metal1 rail, and no strap or
+       cut above Metal1 over 0.15.
    * - R25
      - moderate
      - The band of 53% to 54% had no stated reason and no stated divisor.
@@ -408,7 +413,9 @@ on P12's placement (runs/outline_p12.rst), and R5 the release run
      - The core is the rows' box, as sign-off and the layout report divide
        by, the band is the release's own, and its margins are stated for
        the core chosen. Sign-off's goals hold utilization to 53% to 54%.
-     - Run R5: sign-off's ``utilisation_pct`` and the layout report.
+     - Run R5: sign-off's ``utilisation_pct`` 53.36% and the layout
+       report's 53.4%, with 88,085 cells in 1.373 mm2, 0.6% less cell
+       area than R3.
    * - R26
      - minor
      - The plan gave the margins as 10 um all round, but the rows snap to
@@ -453,7 +460,7 @@ on P12's placement (runs/outline_p12.rst), and R5 the release run
        new height holds 27 TopMetal2 straps of each net, from y 26.34 um
        (``VDD``) to 1861.34 um (``VSS``).
      - Run P12: straps read back. Run R5: the project's TopMetal2 spacing
-       script on the final layout.
+       script passed on the final layout.
 
 The reviewer could not judge from the plan where the grid is anchored or
 which corner the peak power is read at. The grid counts from the core's

@@ -123,8 +123,8 @@ on that estimate and +0.040 ns once the buffers were routed and
 extracted, and a second pass on the extraction saw the path at +0.060 ns
 and added nothing. The round now repairs 0.02 ns further beyond its
 margin at each of up to three passes, with an extraction after each; that
-version has been run standalone on R5's database (section below) but not
-in a ``make signoff``. The clock-tree table read the same nets as in the
+version (59ac258) has been run standalone on R5's database (trial E1,
+below) but not in a ``make signoff``. The clock-tree table read the same nets as in the
 first pass, since the tree and its routes did not change.
 
 ``runs/signoff.csv`` was recorded from this build with ``signoff run
@@ -193,3 +193,29 @@ The SRAM power (32.0 mW) and the drop and current density that it feeds
 rest on the kit's typical Liberty view of each macro, the only corner at
 which the power check reads power; every SRAM figure here is an estimate
 on that model.
+
+Trials after R5
+---------------
+
+Trial E1 ran the fourth ECO round of 59ac258 alone on the first pass's
+final database (fast corner, mode func, 4 threads)::
+
+   ECO after the third round, fast corner alone, corner fast: ... hold WNS 0.037 ns
+   ECO fourth_1: 77 instances new, moved or resized, 153 nets to route again
+   ECO after pass 1 of the fourth round, fast corner alone, corner fast: ... hold WNS 0.063 ns
+
+The first pass, at a margin of 0.08 ns, inserted 25 hold buffers and the
+round stopped there. Sign-off has not read the result, and setup at slow
+was not read in the round's session.
+
+Trial K6 rebuilt the tree on P12's placement with chains that avoid the
+macros: a chain whose L from the driver crosses a macro goes y first, or
+round the crossed macros' open end 15 um clear of it, and a far load whose
+L crosses a macro triggers a chain even when the placement estimate reads
+under 150 ps. It built 74 groups with 127 chain buffers (K5: 43 and 64),
+31 of them round a column, and 9,551 of 10,346 flip-flops lay within
+0.3 ns of the mean arrival (K5: 10,129). Global route read -0.022 ns at
+slow without overflow, but the detailed route still had 5 violations
+after its 64 iterations (R5's ended clean) and was stopped in its next
+pass, so its clock nets were not extracted. The change is not in the
+flow.

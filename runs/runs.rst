@@ -355,3 +355,23 @@ cells and macros over the core.
      - 0 (main deck)
      - 1.37
      - 53.4%
+   * - E1
+     - 59ac258
+     - the fourth ECO round alone on R5's final database (runs/back_r5.rst): fast hold +0.037 to +0.063 ns on the stage's extraction, 25 hold buffers; not read by sign-off
+     - not read
+     - not read
+     - +0.063 fast (stage's extraction)
+     - routed
+     - not read
+     - not read
+     - not read
+   * - K6
+     - faa26d7's hooks with macro-avoiding chains, not committed
+     - tree, global route and detailed route on P12's placement (runs/back_r5.rst); 127 chain buffers; global route -0.022 ns; detailed route stopped with 5 violations after 64 iterations
+     - -0.022 (global route, flow constraints)
+     - -0.166
+     - +0.137 slow, +0.040 fast (global route)
+     - 0
+     - 5 (router), stopped
+     - not read
+     - not read

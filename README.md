@@ -79,86 +79,103 @@ only corner at which the power check reads power, and are estimates.
 
 | check | result | run |
 |---|---|---|
-| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | R2, R3 |
-| coverage | 99.84% of lines, 99.16% of branches | R2, R3 |
-| mutants | 93.3% of the draw, 95% in control logic; in B8's draw survivors 16 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only) | R2, R3, B8; `tb/README.rst` |
-| equivalence, RTL match, structure, crossings | pass | R2, R3 |
-| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R2, R3 |
-| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals | pass | R2, R3 |
-| clocks | pass; B8 failed, clock-pin slew 205 ps on 7 `ring_clk` pins at typical | R2, R3; B8 |
-| record | R3 on 08f83fb: fail on one figure (excepted endpoints 4654, B8's file 4656); recorded from R3's build as f5f638a; f5f638a on R3's build and in R4: pass, 20 of 20 | R3, R4 |
-| lock | `signoff lock` in the project's folder: LOCK PASS, the testbench and test cases included | this commit |
-| scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | R2, R3 |
-| four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R2, R3; B7 |
-| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R2, R3; B3 |
-| IR report and layout report | pass; R3's worst drop 16.6 mV on VSS at 1.25 times the sustained load (13.3 mV at it, limit 24.0 mV), worst current density 0.40 of the limit on a `VDD` Metal1 rail (R2: 21.2 mV, 0.44) | R2, R3 |
-| hand-off views | R3-dev (R3's layout, scripts of 3a29ec3): `make handoff HANDOFF_RUN=R3-dev` HANDOFF PASS, no clocked port above flat timing as sign-off times it with the outputs at 10 fF and at seven loads from 0 to 100 fF, at both corners (inputs 7 to 23 fs below, outputs 3.4 to 4.6 ps); release 1.2's views (R3) fail that check at every load but 10 fF; R2's layout: HANDOFF PASS with release 1.2's scripts | R3-dev, R3, R2 |
-| release bars | `signoff run signoff/drogue_spm.toml --release` on run R3's build at f5f638a: SIGNOFF PASS, 29 passed; on R2's and R1's builds: SIGNOFF PASS | R3, R2, R1 |
-| floorplan and scan targets | 23 of 23 items of the layout check on B8's placement (R3's is the same), `fft_stage_sides` included, which fails on R2's placement (stage 4 split by `u_avg0`) and on a copy with a planted straddle | B8, R2 |
+| testbench, 12 runs from the specification | 16 of 16 sign-off items on the RTL; gate-level 24 of 24 | R3, R5 |
+| coverage | 99.84% of lines, 99.16% of branches | R3, R5 |
+| mutants | 93.3% of the draw, 95% in control logic; in B8's draw survivors 16 (proved equivalent by `make fft-equivalence`), 22 (equivalent, proved by sign-off when its proof finishes in time) and 96 (equivalent by reasoning only) | R3, R5, B8; `tb/README.rst` |
+| equivalence, RTL match, structure, crossings | pass | R3, R5 |
+| DRC (kit's main rules), LVS, routing, antenna, parasitics | pass, 0 violations; the extra decks were not run (below) | R3, R5 |
+| sdc, constrained, exceptions, corners, power, ir, grid, macros, placement, goals | pass; the goals hold the locked die area and the release's utilization and aspect | R3, R5 |
+| clocks | pass; B8 failed, clock-pin slew 205 ps on 7 `ring_clk` pins at typical | R3, R5; B8 |
+| record | R5: fail on the new outline's areas, the new aspect figure and excepted endpoints (4662 against R3's 4654); recorded from R5's second pass | R3, R4, R5 |
+| lock | `signoff lock` in the project's folder: LOCK PASS, the die-area goal of release 1.3 included | this commit |
+| scan shift through all eight chains | pass on the final layout, no SRAM enable during shift; the self-test's broken copy fails | R3, R5 |
+| four-state simulation | RTL and final netlist pass; run B7's netlist failed (unknown bits on `alm_vector` and `rec_data`), fixed in the consistency unit's statistics capture | R3, R5; B7 |
+| TopMetal2 spacing and slit width | pass on 30 um pins; fails on run B3's 40 um VDD pins as it must | R3, R5; B3 |
+| IR report and layout report | pass; R5's worst drop 15.6 mV on VSS at 1.25 times the sustained load (12.5 mV at it, limit 24.0 mV), worst current density 0.35 of the limit on a `VSS` Metal1 rail (R3: 16.6 mV, 0.40) | R3, R5 |
+| clock-tree table | fails on R5 (6 nets over 150 ps at typical, 3 over 225 ps at slow) and on R3's layout (9 and 6); its self-test passes on R5's second pass, after a fault of the test was fixed | R3, R5 |
+| hand-off views | R3-dev2 (R3's layout, scripts of 9da646d): HANDOFF PASS, no clocked port above flat timing at 10 fF and at seven loads from 0 to 100 fF at both corners, and every output declaring the 100 fF limit; release 1.2's views fail that check at every load but 10 fF; not yet run on the new outline | R3-dev, R3-dev2, R3 |
+| release bars | `--release` on run R3's build at f5f638a: SIGNOFF PASS, 29 passed; not run for release 1.3 | R3 |
+| floorplan and scan targets | 23 of 23 items of the layout check on P12's placement (the release 1.3 outline); `make layout-check-bad` fails each planted fault on its item, a macro one row off its depth and a west pin below the north band included | P12 |
 
 ## What is closed in release 1.2
 
 - The clock network: 27.5 mW against release 1.1's 63.0 mW, the block at
-  133.7 mW against 169.3, read by class and level in `runs/tree_r3.rst`
-  and planned in the specification (section Clock tree).
-- The FFT stage-4 straddle of `u_avg0`: a 120 um channel under `u_delay3`
-  and a placement rule keep each FFT stage on one side of every macro,
-  and the layout check's `fft_stage_sides` item fails on R2's placement
-  and on a planted straddle.
-- The hand-off timing views are derived from sign-off's derated flat
-  timing; the check holds every clocked port within 50 ps of that timing
-  and never on the optimistic side, and fails on release 1.1's views.
-- The channel input: every path from `ch_data` keeps +1.016 ns at slow
-  (release 1.1: +0.010 ns), from the consistency unit's one-hot
-  identifier registers, with function and alarm latency unchanged.
-- `runs/signoff.csv` is recorded from the release run's build.
-- The power grid script's sizing notes are derived at run B8's 133.5 mW in
-  the release commit and at the release run's 133.7 mW after it.
-- The cell count quoted is sign-off's (63,705 logic cells, size check).
+  133.7 mW against 169.3, read by class and level in `runs/tree_r3.rst`.
+- The FFT stage-4 straddle of `u_avg0`, the channel input (+1.016 ns on
+  R3) and hand-off views derived from sign-off's derated flat timing.
+
+## In main since release 1.2
+
+- The outline of release 1.3, 2656 x 1908 um, derived in the specification
+  (section Floorplan) from R3's areas and set in one place
+  (`flow/config.mk`); the layout check reads the same two lines, holds the
+  west pins to the north band, and fails on a macro one row off its depth
+  and on a pin below the band (`make layout-check-bad`). The IR report
+  reads the band from the macro plan. Placement and global route of the
+  outline were judged in runs P12, K4 and K5 (`runs/outline_p12.rst`),
+  and the plan was read by one reviewer (design review, R22 to R30).
+- Chains of buffers for every clock load far from its driver, port nets
+  included, and a buffer beside the driver of each clock-gate enable that
+  lies over 150 um away (the pipeline gate's enable, -0.18 ns at P12's
+  global route, reads +0.683 ns on R5).
+- Setup repaired to +0.10 ns at the tree, at global route and in the ECO
+  stage, and a fourth ECO round that repairs hold at the fast corner
+  alone in mode func with the constraints read after extraction, in
+  passes until the extraction reads the margin.
+- The clock-tree table reports every clock net's worst load transition at
+  slow and typical and fails on a net over the tree plan's figures (150 ps
+  at typical, 225 ps at slow); `make signoff` runs it.
+- The hand-off timing views are derived and checked for output loads of 0
+  to 100 fF, declare that limit on every output, and fail the check with
+  release 1.2's views (integration notes, section Hand-off views, run
+  R3-dev2 on R3's layout).
+- `runs/signoff.csv` is recorded from R5's second pass.
 
 ## What is open
 
+- Release 1.3 is not released. `make signoff` of the release commit from a
+  clean checkout, `--release` and `make handoff` on its build are still to
+  run; so is `make handoff` on the new outline.
+- Fast hold is +0.043 ns on R5 against the release's +0.05 ns, on inputs
+  from `ch_data` (first attempt: the stage's hold margin; second: the
+  fourth ECO round). The repair times its new buffers on estimated wires,
+  which read these paths about 0.02 ns high. The round now repairs 0.02 ns
+  further beyond its margin at each pass, with an extraction after each
+  (59ac258); run alone on R5's database it reached +0.063 ns on the
+  stage's extraction (trial E1), but no `make signoff` has run it.
+- Six clock nets read over 150 ps at typical and three over 225 ps at slow
+  on R5 (worst `clknet_8_239_0_clk_regs`, 0.231 and 0.305 ns), so the
+  clock-tree step of `make signoff` fails. They were routed round macro
+  columns (1.5 to 1.75 mm for a 300 um span), which the placement estimate
+  does not see. Chains routed round the crossed macros' open end were
+  tried on P12's placement (trial K6): they doubled the chain buffers to
+  127, and the detailed route still had 5 violations after 64 iterations,
+  so they are not in main and the nets remain to be fixed.
+- The `clk` port skew rose to 0.41 ns at slow on R5 (bound 0.5), and the
+  clock skew to 0.85 ns (R3: 0.26 and 0.57), from the chains' later
+  branches; `ring_clk` reads 0.49 ns (bound 1.2).
 - CI runs the RTL checks beside the flow through placement, every check
-  kept, but it is still over its 20-minute aim: its last landed run took
-  1290 s (21.5 minutes), a rehearsal of the release records on a machine
-  busy with two flow runs 24.5 minutes, and one on an idle machine
-  21.6 minutes.
-- The chained `ring_clk` flip-flops are the ring clock's latest sinks:
-  its port skew rose from 0.04 ns (R2) to 0.48 ns at slow, inside the
-  1.2 ns bound, and the worst `ring_clk` clock pin reads 151 ps at slow
-  (90 ps at typical, where sign-off's limit applies).
-- The smaller tree is 0.32 ns later at slow than release 1.1's (mean
-  arrival 3.035 ns against 2.712), and the clock skew is 0.57 ns (R2:
-  0.41); the port budgets follow the mean, and the `clk` port skew fell
-  to 0.26 ns. Inner tree nets of 470 to 820 um that feed leaf buffers
-  read up to 0.39 ns of slew at slow on the placement estimate; sign-off
-  judges clock pins only, and those nets were not measured after routing.
-- The tree builder has no command that resizes the tree's buffers once
-  routing estimates exist; the flow sizes them by the slew at their pins
-  on the placement estimate after the tree, and the routed runs measure
-  them.
+  kept, but it is still over its 20-minute aim (its last landed run took
+  1443 s).
 - The DRC extra decks were not run on the final layout, since two of them
   ran for over two hours without finishing on run B1; a release of this
   size leaves them out. The TopMetal2 script stands in for the slit rule
   Slt.c.TM2, the one extra rule that B1 found broken, and the supply pins
   are 30 um wide.
 - The layout has no metal or active fill, and the kit's density rules were
-  not checked (sign-off's note on runs R1, R2, B8 and R3: density was not
-  checked). Fill and the density check are left to the chip level.
-- The hand-off timing views are derived and checked for output loads of
-  0 to 100 fF (integration notes, section Hand-off views); beyond 100 fF
-  their clock-to-output tables were not compared with flat timing, and the
+  not checked (sign-off's note: density was not checked). Fill and the
+  density check are left to the chip level.
+- The hand-off views beyond 100 fF were not compared with flat timing, the
   scaled insertion delays and other tools' reading of the early and late
-  output arcs were not checked.
+  output arcs were not checked, and only OpenSTA has read the views.
 - Peak power is read over the workload run's sustained phase, 38.4 us of
   full-rate traffic, from a simulation without cell delays: glitch power
   is left out, and the IR analysis is static, with no dynamic drop. The
   project's IR report scales the load by 1.25, as the requirements ask.
 - The SRAM power (32.0 mW) is the kit's typical Liberty view of each macro,
   the only corner at which the power check reads power.
-- `flow/pdn.tcl`'s sizing notes in the release commit are derived at run
-  B8's 133.5 mW, 0.2 mW under the release run's 133.7 mW; the notes after
-  the release are derived at R3's figure.
+- The layout check holds the supply pins' layer, width, order and edge,
+  but not their centring on a TopMetal1 strap of their net.
 
 Each run's record in `runs/` gives the tool's lines, the diagnosis and the
 fix; `runs/runs.rst` is the table of runs.
