@@ -37,8 +37,8 @@ faa26d7 on the new outline, passed every sign-off check but the record
 table. Two of the release's own targets are missed on R5's layout: fast
 hold is +0.043 ns against +0.05, and 6 clock nets are over the tree plan's
 150 ps at typical (3 over 225 ps at slow), routed round macro columns.
-The fixes of both are in main and have not yet been through a routed run
-(section What is open).
+A fix of the first is in main and has been run on R5's database alone;
+the second is still open (section What is open).
 
 ## Targets and results
 
