@@ -203,6 +203,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
     make layout-report
     make routed-image      # the routed layout with the macros named
     make congestion-image  # global-route congestion map and overflow per layer
+    make density-image     # placement density map of the placed database
     make area-table        # standard-cell area by class and origin at every stage
     make clock-tree        # clock network by class and level: cells, wire, load, power and
                            # arrivals, from the routed layout and sign-off's results; fails
