@@ -155,8 +155,10 @@ only corner at which the power check reads power, and are estimates.
   clock skew to 0.85 ns (R3: 0.26 and 0.57), from the chains' later
   branches; `ring_clk` reads 0.49 ns (bound 1.2).
 - CI runs the RTL checks beside the flow through placement, every check
-  kept, but it is still over its 20-minute aim (its last landed run took
-  1443 s).
+  kept. Its last landed run took 1443 s, over the 20-minute aim; a
+  rehearsal of b09dd2c from a clean clone with an empty HOME, on an
+  otherwise idle machine, passed in 1141 s (19.0 minutes) on the smaller
+  outline.
 - The DRC extra decks were not run on the final layout, since two of them
   ran for over two hours without finishing on run B1; a release of this
   size leaves them out. The TopMetal2 script stands in for the slit rule
