@@ -150,7 +150,11 @@ only corner at which the power check reads power, and are estimates.
   does not see. Chains routed round the crossed macros' open end were
   tried on P12's placement (trial K6): they doubled the chain buffers to
   127, and the detailed route still had 5 violations after 64 iterations,
-  so they are not in main and the nets remain to be fixed.
+  so they are not in main and the nets remain to be fixed. A global route
+  of R5's tree database with the clock nets on Metal4 to TopMetal1 took
+  `clknet_8_239_0_clk_regs` over `u_delay3` on TopMetal1 and round
+  `u_delay2` on Metal4 and Metal5, about 1.0 mm against 1.6 mm, without
+  overflow; it was neither routed in detail nor timed.
 - The `clk` port skew rose to 0.41 ns at slow on R5 (bound 0.5), and the
   clock skew to 0.85 ns (R3: 0.26 and 0.57), from the chains' later
   branches; `ring_clk` reads 0.49 ns (bound 1.2).
