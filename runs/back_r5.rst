@@ -219,3 +219,19 @@ slow without overflow, but the detailed route still had 5 violations
 after its 64 iterations (R5's ended clean) and was stopped in its next
 pass, so its clock nets were not extracted. The change is not in the
 flow.
+
+Trial K7 global-routed R5's tree database (4_cts.odb) with the clock nets
+held to Metal4 to TopMetal1 in both global-route settings of the flow,
+at 8 threads::
+
+   corner slow after global route: setup WNS -0.003 ns, TNS -0.003 ns, hold WNS 0.126 ns
+   corner fast after global route: hold WNS 0.041 ns
+
+There was no overflow (TopMetal1 at 2.2% of its resources). The detailed
+route's violations went 16,518, 3,477, 2,623, 207 and then fell slowly to
+112 after 13 iterations, where R5's reached 0 after 8. The run was
+stopped unfinished, so its clock nets were neither extracted nor timed,
+and the setting is not in the flow. A probe global route of the same
+database with the same setting took ``clknet_8_239_0_clk_regs`` over
+``u_delay3`` on TopMetal1 and round ``u_delay2`` on Metal4 and Metal5,
+about 1.0 mm of wire against R5's 1.6 mm.

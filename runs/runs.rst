@@ -375,3 +375,13 @@ cells and macros over the core.
      - 5 (router), stopped
      - not read
      - not read
+   * - K7
+     - faa26d7's hooks with the clock nets on Metal4 to TopMetal1, not committed
+     - global and detailed route of R5's tree database (runs/back_r5.rst); global route -0.003 ns without overflow; detailed route at 112 violations after 13 iterations, stopped unfinished
+     - -0.003 (global route, flow constraints)
+     - -0.003
+     - +0.126 slow, +0.041 fast (global route)
+     - 0
+     - 112 (router), stopped
+     - not read
+     - not read

@@ -154,7 +154,11 @@ only corner at which the power check reads power, and are estimates.
   of R5's tree database with the clock nets on Metal4 to TopMetal1 took
   `clknet_8_239_0_clk_regs` over `u_delay3` on TopMetal1 and round
   `u_delay2` on Metal4 and Metal5, about 1.0 mm against 1.6 mm, without
-  overflow; it was neither routed in detail nor timed.
+  overflow. The same setting in the flow's global route of R5's tree
+  (trial K7) read -0.003 ns of setup in the flow's view and no overflow,
+  but its detailed route still had 112 violations after 13 iterations,
+  where R5's had none after 8, and was stopped unfinished, so its clock
+  nets were not measured.
 - The `clk` port skew rose to 0.41 ns at slow on R5 (bound 0.5), and the
   clock skew to 0.85 ns (R3: 0.26 and 0.57), from the chains' later
   branches; `ring_clk` reads 0.49 ns (bound 1.2).
