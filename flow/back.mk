@@ -51,7 +51,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# Filler cells only. The decap cells break Metal1 spacing (M1.b) where the
-# router meets them, so any decap goes in before detailed routing.
+# Filler cells only, here and in the ECO stage: no step places a decap cell,
+# so the block holds none. Filler goes in after detailed routing, where the
+# decap cells would break Metal1 spacing (M1.b) against the routed wires; a
+# decap would have to be placed before detailed routing, and the drop analysis
+# that would size it (dynamic) is not run.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
