@@ -536,9 +536,10 @@ of run R3 is ``runs/ir_drop_r3.png`` (run B8 read 13.2 mV on ``VSS`` and
 ``VSS`` at its 169.3 mW, and release 1.0 (run R1), without the ``VSS``
 pins' TopMetal1 plates, 21.3 mV (1.78%).
 
-The analysis is static, with ideal supplies at the ten pins, and gives no
-dynamic drop. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+The block holds no decoupling cells; its free row space holds filler cells
+only, and no dynamic drop has been analysed. The drop analysis is static,
+with ideal supplies at the ten pins. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
@@ -590,9 +591,10 @@ without derates, fail the timing view check at both corners. Release 1.0
      - Sign-off's DRC (the kit's main deck) and LVS passed. The extra decks
        were not run; the project's TopMetal2 script, which stands in for
        their slit rule Slt.c.TM2, passed on the 30 um supply pins. The
-       layout has no metal or active fill, and the kit's density rules
-       were not checked: the chip level fills the block's area and checks
-       density.
+       rows' free space holds filler cells only, no decoupling cells
+       (section Power). The layout has no metal or active fill, and the
+       kit's density rules were not checked: the chip level fills the
+       block's area and checks density.
    * - abstract
      - ``drogue_spm.lef``
      - Read back with the technology LEF and compared pin by pin with the

@@ -163,7 +163,8 @@ synchronizer of their own clock.
    * - leaves
      - memory contents (random at power-up), the ring node's forwarding
      - the core with its configuration; a request that the core already took
-       completes in the core, which then raises no acknowledge for it
+       completes in the core, which then raises no acknowledge for it, and
+       the core takes no new access until it has completed
    * - inputs ignored
      - ``fe_valid`` and ``ch_valid`` at the first two rising edges of ``clk``
        after ``rst_n`` rises; taken from the fourth edge at the latest (the
@@ -188,9 +189,9 @@ catches a pulse of any length, so no longer time is needed. A core register
 that changes state after a reset does so from the third rising edge after
 ``rst_n`` rises.
 
-After a core reset no output queue holds anything, and the first record
-boundary comes ``EPOCH_LEN`` cycles after the release. The first frame of each
-band writes its average and floor afresh.
+After a core reset no output queue holds anything, and the first epoch
+boundary is ``EPOCH_LEN - 1`` cycles after the first cycle whose inputs are
+taken. The first frame of each band writes its average and floor afresh.
 
 Ring
 ----
@@ -216,13 +217,13 @@ with ``ring_in_valid`` low for at least one cycle between frames.
 
 The node forwards every byte one ``ring_clk`` cycle late, as it came, except
 in frames for this node, where it replaces byte 1 by a status and, in a read
-frame, bytes 4 to 7 by held read data. A frame starts at the first valid byte
-after an idle cycle. Bytes beyond the eighth of an unbroken run are forwarded
-unchanged and decoded as nothing. A run shorter than eight bytes takes no
-access and uses up neither held data nor status bits. Since the node cannot
-know at byte 1 that such a run will end early, a short run for this node
-still leaves with the status in byte 1 and, in a read, held data from byte 4
-on.
+frame, bytes 4 to 7 by held read data; without held data they leave as they
+came. A frame starts at the first valid byte after an idle cycle. Bytes beyond
+the eighth of an unbroken run are forwarded unchanged and decoded as nothing.
+A run shorter than eight bytes takes no access and uses up neither held data
+nor status bits. Since the node cannot know at byte 1 that such a run will end
+early, a short run for this node still leaves with the status in byte 1 and,
+in a read, held data from byte 4 on.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -232,7 +233,8 @@ on.
    * - 7
      - always 1, so a status differs from a command
    * - 6
-     - accepted: this frame's access was taken (also set for a no operation)
+     - accepted: this frame's access was taken (also set for a no operation,
+       which goes no further and leaves the node ready)
    * - 5
      - data: bytes 4 to 7 hold the data of the previous read
    * - 4
@@ -248,16 +250,19 @@ on.
        a read-only address)
 
 Bits 1 and 0 are reported once, in the next status for this node, and then
-cleared. Bit 4 wins over bit 3, and bit 3 over bit 2.
+cleared. Bit 4 wins over bit 3, and bit 3 over bit 2. Exactly one of bits 6,
+4, 3 and 2 is set.
 
 A read frame returns the data of the previous read, so the host reads address
 ``a`` in one frame and gets its data in the next read frame for this node,
 whether or not that frame's own read is accepted. Held data leave once. A
-write takes effect in the core after its frame has passed. An accepted access
-goes to the core after byte 7. The node takes no new access until the core
-has answered the previous one and the handshake has returned to idle, which
-takes at most 12 ``ring_clk`` cycles after byte 7 for a register and longer
-for a memory that the data path holds.
+write takes effect in the core after its frame has passed. A boundary that
+meets the write sees the old or the new value; which one is free. An accepted
+access goes to the core after byte 7. The node takes no new access until the
+core has answered the previous one and the handshake has returned to idle,
+which takes at most 12 ``ring_clk`` cycles after byte 7 for a register, or a
+memory that the data path leaves free, and longer while the data path holds
+the memory.
 
 A frame whose status byte leaves within three ``ring_clk`` cycles of ``rst_n``
 falling can still show accepted. Its access is then abandoned, so a write
@@ -268,10 +273,10 @@ either way.
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Unused bits read 0 and ignore
-writes. A read or write of an address that is not listed finishes with the
-error bit. A write to a read-only register has no effect and finishes with the
-error bit.
+Registers are 32 bits at word addresses. Unused bits read 0 and ignore writes.
+A read of an address that is not listed returns 0 and finishes with the error
+bit, and a write to one finishes with the error bit. A write to a read-only
+register has no effect and finishes with the error bit.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -403,19 +408,19 @@ error bit.
      - RO
      - 0
      - 15:0, longest interval in core cycles between two refreshes of the
-       band, saturating; 0 until the second refresh
+       band, saturating; 0 until the second refresh after a reset or clear
    * - 0x001E
      - ``EPOCH_NUM``
      - RO
      - 0
-     - 15:0, epoch boundaries passed
+     - 15:0, epoch boundaries passed, wrapping
 
-A clear acts in the cycle after its write. It restarts each band's first
-frame from that band's next frame, the history count and sums, the finished
-excess of every band and the epoch record's valid flag, and it drops the
-seeded flag of every identifier. It zeroes ``CNT_*``, ``FRAMES*`` and
-``REFRESH_MAX*``. Configuration, ``STATUS``, the epoch timer, the open batch
-and the output queues are left as they are.
+A clear acts in the cycle after its write. It restarts each band's first frame
+from that band's next frame, the history count and sums, the finished excess
+of every band and the epoch record's valid flag, that of a record still being
+computed included, and it drops the seeded flag of every identifier. It zeroes
+``CNT_*``, ``FRAMES*`` and ``REFRESH_MAX*``. Configuration, ``STATUS``, the
+epoch timer, the open batch and the output queues are left as they are.
 
 Memories
 --------
@@ -516,10 +521,11 @@ Each estimate's linear power is below ``2**30``, so a batch's sum stays below
 Each output has a two-entry queue whose head drives the port. A new alarm that
 finds the queue full, in a cycle where the head does not leave, is ORed into
 the tail entry, and sets ``STATUS`` bit 0 and counts in ``CNT_MERGED``. A new
-record that finds its queue full is dropped, and sets ``STATUS`` bit 1 and
-counts in ``CNT_DROPPED``. Backpressure never stalls the data path or the
-batches. Since the record carries the joined epoch number and the batch's
-own alarm vector, records and alarms can be paired after a drop or a merge.
+record that finds its queue full, in a cycle where the head does not leave, is
+dropped, and sets ``STATUS`` bit 1 and counts in ``CNT_DROPPED``. Backpressure
+never stalls the data path or the batches. Since the record carries the joined
+epoch number and the batch's own alarm vector, records and alarms can be
+paired after a drop or a merge.
 
 Front end
 ---------

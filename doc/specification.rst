@@ -110,7 +110,8 @@ four radix-2\ :sup:`2` decimation-in-frequency stage pairs, eight radix-2
 stages in all. Stage ``s`` (1 to 8) is scaled when bit ``s-1`` of
 ``FFT_SCALE`` is set. The frame-level description below is exact; the
 pipeline realizes it with delay lines of ``3 * N / 2**s`` samples for stage
-``s``.
+``s``. A frame in the FFT while ``FFT_SCALE`` changes is transformed with a
+mix of the two settings; its result is free.
 
 A radix-2 butterfly of ``a`` and ``b`` gives ``u = a + b`` and ``v = a - b``
 on 17-bit real and imaginary parts. An output part ``y`` becomes
@@ -198,11 +199,12 @@ Epoch
 ~~~~~
 
 An epoch boundary comes every ``EPOCH_LEN`` core cycles, counted on the free
-clock from the core reset. At boundary number ``E`` (0 for the first) the
-epoch unit takes the gain register (``g0``, ``g1``, ``g2``) and the last
-finished excess of each band (``x0``, ``x1``, ``x2``). With ``M = 2**HIST_M``
-and ``c`` the number of entries logged since the core reset, the last clear
-or the last write of ``HIST_M``, saturated at ``M``:
+clock from the core reset. A new ``EPOCH_LEN`` applies to the running epoch,
+which ends at once if it is already that long. At boundary number ``E`` (0 for
+the first) the epoch unit takes the gain register (``g0``, ``g1``, ``g2``) and
+the last finished excess of each band (``x0``, ``x1``, ``x2``). With
+``M = 2**HIST_M`` and ``c`` the number of entries logged since the core reset,
+the last clear or the last write of ``HIST_M``, saturated at ``M``:
 
 * ``mean_b = floor(S_b / c)`` for ``c > 0``, where ``S_b`` is the sum of the
   gains of the last ``c`` entries, and the trend is
@@ -244,10 +246,13 @@ The epoch record then holds, from the values at the boundary:
 The record is finished, and replaces the previous one, a fixed time after the
 boundary (the interface specification gives it). The mean divides by ``c``
 with a sequential divider, which sets that time. An excess finished in the
-boundary's own cycle counts for the next boundary. ``EXCESS_THR``,
-``SUM_MARGIN`` and ``GAIN_THR`` are taken in the boundary's cycle. A reset or a
-clear sets the stored excess of every band to 0 along with its finished
-flag.
+boundary's own cycle counts for the next boundary: at the ports, the excess of
+frame ``f`` of band ``b`` is finished ``65 + b`` cycles after word
+``256 f + 510`` is accepted, whatever the spacing of the words, so a boundary
+takes it when that word was accepted at least ``66 + b`` cycles before the
+boundary's cycle. ``EXCESS_THR``, ``SUM_MARGIN`` and ``GAIN_THR`` are taken in
+the boundary's cycle. A reset or a clear sets the stored excess of every band
+to 0 along with its finished flag.
 
 Consistency and alarm
 ~~~~~~~~~~~~~~~~~~~~~
