@@ -181,7 +181,9 @@ only corner at which the power check reads power, and are estimates.
 - Peak power is read over the workload run's sustained phase, 38.4 us of
   full-rate traffic, from a simulation without cell delays: glitch power
   is left out, and the IR analysis is static, with no dynamic drop. The
-  project's IR report scales the load by 1.25, as the requirements ask.
+  block holds no decoupling cells: its free row space holds filler cells
+  only. The project's IR report scales the load by 1.25, as the
+  requirements ask.
 - The SRAM power (32.0 mW) is the kit's typical Liberty view of each macro,
   the only corner at which the power check reads power.
 - The layout check holds the supply pins' layer, width, order and edge,
