@@ -95,6 +95,8 @@ set classes {
   {clock tree}                              {^(clkbuf|delaybuf)_}                    buffer
   {clock tree dummy loads}                  {^clkload\d+$}                           buffer
   {tree sink buffers}                       {^tree_sink_buffer_\d+$}                 buffer
+  {tree far-load chains}                    {^tree_far_buffer_\d+$}                  buffer
+  {clock-gate enable buffers}               {^gate_enable_buffer_\d+$}               buffer
   {SRAM clock branch}                       {^[A-Za-z0-9]+_(macro_root|macro_(east|west)(_\d+){1,2}|macro_delay_\d+|tree_delay_\d+)$} buffer
   {SRAM antenna diodes}                     {^macro_diode_\d+$}                      antenna
   {antenna repair diodes}                   {^ANTENNA_\d+}                           antenna
