@@ -357,8 +357,9 @@ one reviewer who had only the requirements and that section, its power
 grid and peak load subsections included. Each fault below was checked and
 the plan changed as stated. Run P12 is the first placement and global
 route on the outline, K5 the tree and global route of release 1.3's hooks
-on P12's placement (runs/outline_p12.rst), and R5 the release run
-(runs/back_r5.rst).
+on P12's placement (runs/outline_p12.rst), and R5 the first make signoff
+on it (runs/back_r5.rst); release 1.3's run R6 (runs/back_r6.rst) has R5's
+layout with hold buffers added in the ECO stage.
 
 .. list-table::
    :header-rows: 1

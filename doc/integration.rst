@@ -471,69 +471,69 @@ must see both.
 Power
 -----
 
-The power figures are those of run R3 (release 1.2, layout of commit
-08f83fb) at the typical
-corner (1.2 V, 25 C), with the activity of the testbench's workload run
-(``+test=workload``) annotated on every pin of the final netlist over its
-sustained phase alone: 38.4 us (216,381 to 254,773 ns) of three bands at
-full rate, the bin memories updated every frame and a batch of 64
-estimates each epoch, the requirements' peak load. The IR analysis scales
-the currents by 1.25. Release 1.1 (run R2) read 169.3 mW at the same load,
-63.0 mW of it in the clock network.
+The power figures are those of run R6 (release 1.3, commit f0bc5d9) at
+the typical corner (1.2 V, 25 C), with the activity of the testbench's
+workload run (``+test=workload``) annotated on every pin of the final
+netlist over its sustained phase alone: 38.4 us (216,381 to 254,773 ns) of
+three bands at full rate, the bin memories updated every frame and a batch
+of 64 estimates each epoch, the requirements' peak load. The IR analysis
+scales the currents by 1.25. Release 1.2 (run R3) read 133.7 mW at the same
+load, and release 1.1 (run R2) 169.3 mW, 63.0 mW of it in the clock
+network.
 
-.. list-table:: Power of run R3 at the sustained load (mW)
+.. list-table:: Power of run R6 at the sustained load (mW)
    :header-rows: 1
 
    * - group
      - sustained
      - 1.25 times
    * - clock
-     - 27.5
-     - 34.4
+     - 27.4
+     - 34.2
    * - sequential
-     - 57.7
+     - 57.6
      - 72.1
    * - combinational
-     - 16.5
-     - 20.6
+     - 16.4
+     - 20.5
    * - macros
      - 32.0
      - 40.0
    * - total
-     - 133.7
-     - 167.1
+     - 133.4
+     - 166.7
 
-Of the total, 105.9 mW is internal power, 27.8 mW switching and 0.02 mW
+Of the total, 105.7 mW is internal power, 27.7 mW switching and 0.02 mW
 leakage. The macros' power is the kit's typical Liberty view of each SRAM.
 
-.. list-table:: Static IR drop of run R3 at the sustained load
+.. list-table:: Static IR drop of run R6 at the sustained load
    :header-rows: 1
 
    * - rail
      - sustained
      - 1.25 times
    * - ``VDD``
-     - 12.82 mV (1.07%)
-     - 16.02 mV
+     - 11.61 mV (0.97%)
+     - 14.52 mV
    * - ``VSS``
-     - 13.26 mV (1.11%)
-     - 16.58 mV
+     - 12.52 mV (1.04%)
+     - 15.65 mV
    * - limit
      - 19.2 mV (1.6%, the Drogue-SPM specification)
      - 24.0 mV (2%, the requirements)
 
-The worst ``VSS`` point lies in the east part of the north band (x 1945
+The worst ``VSS`` point lies in the east part of the north band (x 1955
 um), which holds the ingress, the window and FFT stage 0 (the Drogue-SPM
-specification, section Floorplan), about 1.7 mm north of the supply pins,
-and the worst ``VDD`` point at x 1867, y 1263 um beside the east column;
-beside the supply pins the worst drop at 1.25 times the load is 5.96 mV on
-``VDD`` and 7.69 mV on ``VSS``. At 1.25 times the load the worst current
-density is 0.40 of 70% of the technology LEF's DC limit, on a ``VDD``
+specification, section Floorplan), about 1.6 mm north of the supply pins,
+and the worst ``VDD`` point at x 2264, y 1202 um beside the east column;
+beside the supply pins the worst drop at 1.25 times the load is 6.15 mV on
+``VDD`` and 8.40 mV on ``VSS``. At 1.25 times the load the worst current
+density is 0.35 of 70% of the technology LEF's DC limit, on a ``VSS``
 Metal1 rail. The worst strap, a ``VSS`` TopMetal1 strap just north of a
-pin's plate, reaches 0.13, and no via exceeds 0.17. The report's drop map
-of run R3 is ``runs/ir_drop_r3.png`` (run B8 read 13.2 mV on ``VSS`` and
-0.34 of the density limit at 133.5 mW). Run R2 dropped 17.0 mV (1.42%) on
-``VSS`` at its 169.3 mW, and release 1.0 (run R1), without the ``VSS``
+pin's plate, reaches 0.13, and no via exceeds 0.15. The report's drop map
+of run R6 is ``runs/ir_drop_r6.png``. Run R3, on the 2656 x 1978 um
+outline, dropped 13.26 mV (1.11%) on ``VSS`` at its 133.7 mW, run R2 17.0
+mV (1.42%) at 169.3 mW, and release 1.0 (run R1), without the ``VSS``
 pins' TopMetal1 plates, 21.3 mV (1.78%).
 
 The block holds no decoupling cells; its free row space holds filler cells
@@ -557,35 +557,25 @@ without the ``max_capacitance`` of ``rec_valid``, one with a bare 100 fF as
 that of ``scan_out[5]`` (refused by the attribute check and again when
 timed at 100 fF), a chain order without one flop or with a ``clk`` flop
 listed in ``ring_clk``, constraints that source a helper or have ``clk``
-0.5 ns faster, and a manifest of a folder without the GDS. All but the rise
-5 ps short were refused on runs R2 and R3, and all on run R3-dev. The two
-copies with load limits were first made on run R3-dev2, which refused every
-copy.
+0.5 ns faster, and a manifest of a folder without the GDS. Run R6 refused
+all 14 copies.
 
-The views described here were built by run R3-dev from the layout and
-sign-off results of run R3, release 1.2 (commit f5f638a, whose layout is
-that of 08f83fb), on the frozen outline, with the scripts of commit
-3a29ec3 and the timing views described below. ``make handoff
-HANDOFF_RUN=R3-dev`` ended with ``HANDOFF PASS`` after 19 minutes (run R3:
-12 minutes), of which the readings of flat timing at 26 loads a corner
-took 9, and every self-test's broken copy was refused. Run R3-dev2 wrote
-the views again from the same layout with the scripts of commit 9da646d,
-which add the outputs' load limit. It ended with ``HANDOFF PASS`` after 17
-minutes, every broken copy was refused, its check read the same
-differences as R3-dev's at every load, and its timing views differ from
-R3-dev's only in the ``max_capacitance`` lines. Release 1.2's own
-views, those of run R3, fail the timing view check at every load but the
-constraints' 10 fF (below). Release 1.1 (run R2, commit 72cfd19) passed
-release 1.2's checks with release 1.2's scripts; its own views, written
-without derates, fail the timing view check at both corners. Release 1.0
-(run R1, commit b64938b) lacks the ``VSS`` pins' TopMetal1 plates.
+The views described here were built by run R6 from the layout and sign-off
+results of release 1.3 (commit f0bc5d9, on the 2656 by 1908 um outline),
+with that commit's scripts. ``make handoff HANDOFF_RUN=R6`` ended with
+``HANDOFF PASS`` after 21 minutes, of which the readings of flat timing at
+the check's loads took 11. Release 1.2's own views, those of run R3, fail
+the timing view check at every load but the constraints' 10 fF (below).
+Release 1.1's views (run R2, commit 72cfd19), written without derates,
+fail the timing view check at both corners. Release 1.0 (run R1, commit
+b64938b) lacks the ``VSS`` pins' TopMetal1 plates.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
      - file
-     - check, and its result on run R3 (release 1.2)
+     - check, and its result on run R6 (release 1.3)
    * - layout
      - ``drogue_spm.gds``
      - Sign-off's DRC (the kit's main deck) and LVS passed. The extra decks
@@ -600,16 +590,16 @@ without derates, fail the timing view check at both corners. Release 1.0
      - Read back with the technology LEF and compared pin by pin with the
        layout: size, every pin's direction, use and shapes, five ``VDD``
        and five ``VSS`` shapes on TopMetal2, and an obstruction on every
-       layer that the layout uses. Run R3 gave 252 pins (250 signal) on
-       2656 by 1978 um, with obstructions on Metal1 to TopMetal2, as R2.
+       layer that the layout uses. Run R6 gave 252 pins (250 signal) on
+       2656 by 1908 um, with obstructions on Metal1 to TopMetal2.
    * - timing views
      - ``drogue_spm_slow.lib``, ``drogue_spm_fast.lib``
      - Derived from flat timing of the layout as sign-off times it and
-       compared with that timing port by port (below). On run R3-dev none
-       of the 246 clocked ports read more slack than flat timing, at both
+       compared with that timing port by port (below). On run R6 none of
+       the 246 clocked ports read more slack than flat timing, at both
        corners, for setup and for hold, with the outputs at 10 fF and at
-       the seven loads of the check from 0 to 100 fF. The inputs read 7 to
-       23 fs less and the outputs 3.4 to 4.6 ps less.
+       the seven loads of the check from 0 to 100 fF. The inputs read within
+       0.5 ps of flat timing and the outputs 2.0 to 5.8 ps less.
    * - netlist
      - ``drogue_spm.v``
      - The final netlist with the scan chains. The chain check and the scan
@@ -617,7 +607,7 @@ without derates, fail the timing view check at both corners. Release 1.0
    * - chain order
      - ``drogue_spm_scan_chains.txt``
      - Traced in the layout database. Every flop's order and clock domain
-       matched the netlist and the order stitched at placement (R3: 10,460
+       matched the netlist and the order stitched at placement (R6: 10,460
        flops, seven chains of 1,478 and one of 114).
    * - parasitics
      - ``drogue_spm_slow.spef``, ``drogue_spm_fast.spef``
@@ -630,7 +620,8 @@ without derates, fail the timing view check at both corners. Release 1.0
      - Written by ``write_sdc`` from the project constraints on the layout
        and free of Tcl and helper procedures. Each read back to the same
        worst slacks as the project constraints and to the same slack at
-       every port (within 0.0 ps).
+       every port (within 0.0 ps); on run R6, func at slow +0.348 ns setup
+       and func at fast +0.064 ns hold on the ECO stage's extraction.
    * - IR report
      - ``drogue_spm_ir_report.txt``
      - Copied from the IR report of ``make signoff`` (section Power). The

@@ -385,3 +385,23 @@ cells and macros over the core.
      - 112 (router), stopped
      - not read
      - not read
+   * - R6
+     - f0bc5d9
+     - make signoff from a clean clone (runs/back_r6.rst), release 1.3; SIGNOFF PASS, 29 passed, record 21 of 21; own scripts passed but the clock-tree table (R5's 3 nets over 225 ps at slow and 6 over 150 ps at typical, listed in signoff/pending); fast hold +0.067 ns after one pass of the fourth ECO round; --release SIGNOFF PASS and make handoff HANDOFF PASS on this build; 133.4 mW, clock 27.4 mW
+     - +0.349
+     - 0
+     - +0.212 slow, +0.067 fast
+     - 0
+     - 0 (main deck)
+     - 1.37
+     - 53.4%
+   * - K8
+     - 35e0226's hooks with the clock nets on Metal4 to TopMetal1, not committed
+     - K7's setting run to the end on R6's tree database at 7 threads (runs/back_r6.rst); detailed route 1 violation after 64 iterations, 12 after the antenna repair's route (Metal5 shorts to the grid beside the west column); probe extraction: no clock net over 225 ps at slow (worst 0.195 ns) or 150 ps at typical (0.130 ns), against R6's 3 and 3 on the same probe; ECO stage before repair -0.406 ns setup, -0.040 ns hold at slow
+     - -0.003 (global route, flow constraints)
+     - -0.003
+     - +0.126 slow, +0.041 fast (global route)
+     - 0
+     - 12 (router)
+     - not read
+     - not read
