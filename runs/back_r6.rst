@@ -231,6 +231,8 @@ final layout, but its typical reading is up to 22 ps under sign-off's, so
 K8's 0.130 ns at typical is not a sign-off figure. The ECO stage on K8's
 routed database read setup at -0.406 ns and hold at -0.040 ns at slow
 before repair, with 14 slew and 1 capacitance violations (R6: -0.247 and
--0.020 ns, none), and its first round's route was still working on 2 to
-5 violations when this record was written. The setting is not in the
-flow.
+-0.020 ns, none). The first round (153 cells new, moved or resized, 312
+nets routed again) ended its route at 4 violations after 64 iterations
+and the antenna repair's route at 7; the trial was stopped there, before
+the stage's later rounds and its own extraction. The setting is not in
+the flow.

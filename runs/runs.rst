@@ -397,7 +397,7 @@ cells and macros over the core.
      - 53.4%
    * - K8
      - 35e0226's hooks with the clock nets on Metal4 to TopMetal1, not committed
-     - K7's setting run to the end on R6's tree database at 7 threads (runs/back_r6.rst); detailed route 1 violation after 64 iterations, 12 after the antenna repair's route (Metal5 shorts to the grid beside the west column); probe extraction: no clock net over 225 ps at slow (worst 0.195 ns) or 150 ps at typical (0.130 ns), against R6's 3 and 3 on the same probe; ECO stage before repair -0.406 ns setup, -0.040 ns hold at slow
+     - K7's setting run to the end on R6's tree database at 7 threads (runs/back_r6.rst); detailed route 1 violation after 64 iterations, 12 after the antenna repair's route (Metal5 shorts to the grid beside the west column); probe extraction: no clock net over 225 ps at slow (worst 0.195 ns) or 150 ps at typical (0.130 ns), against R6's 3 and 3 on the same probe; ECO stage before repair -0.406 ns setup, -0.040 ns hold at slow; its first round's routes ended at 4 and 7 violations, stopped there
      - -0.003 (global route, flow constraints)
      - -0.003
      - +0.126 slow, +0.041 fast (global route)

@@ -144,8 +144,9 @@ only corner at which the power check reads power, and are estimates.
   extraction of its routed database (worst 0.195 ns at slow, 0.130 ns at
   typical, where the probe reads R6 at 0.307 and 0.210 ns), but its
   detailed route left 12 violations against the Metal5 grid beside the
-  west column, and its ECO stage read -0.406 ns of setup before repair.
-  The setting is not in the flow.
+  west column, its ECO stage read -0.406 ns of setup before repair, and
+  the stage's first round still left 7 router violations. The setting is
+  not in the flow.
 - The `clk` port skew is 0.41 ns at slow on R6 (bound 0.5), and the clock
   skew 0.85 ns (R3: 0.26 and 0.57), from the chains' later branches;
   `ring_clk` reads 0.49 ns (bound 1.2).
