@@ -155,30 +155,78 @@ Measured on R6 against R3
      - 2,497 s; 7,237 s
      - 1,999 s; 6,058 s (beside trial K8)
 
-R6's standard cells by class, from ``make area-report AREA_STAGE=final``
-on its final database (um2, cells)::
+Standard cells by class, from ``make area-report AREA_STAGE=final`` with
+the classes of 032952b, on R6's final database and on run R3a's, a rebuild
+of release 1.2 (tag ``v1.2``, f5f638a) to its final database on this
+machine, whose 88,573 cells and 1,381,998 um2 equal R3's recorded figures.
+R3a was not signed off; it serves this table only.
 
-   logic                            473,831  (53,238)
-   flip-flops                       664,377  (10,460)
-   clock gates                          216  (7)
-   tie cells                         81,438  (11,221)
-   fanout repair                     48,270  (6,029)
-   slew and capacitance repair       14,112  (835)
-   setup repair                       1,974  (144)
-   hold repair                       12,198  (747)
-   port buffers                       1,965  (243)
-   SRAM-pin buffers                  13,628  (937)
-   clock tree                        49,520  (2,712)
-   tree sink buffers                  2,043  (128)
-   tree far-load chains               1,455  (64)
-   clock-gate enable buffers            165  (7)
-   SRAM clock branch                  1,878  (71)
-   SRAM antenna diodes                6,537  (1,201)
-   antenna repair diodes                610  (112)
-   total                          1,374,217  (88,156)
+.. list-table:: Standard-cell area in um2 (cells) by class
+   :header-rows: 1
 
-R3's split by class was not recorded, and its database is not on this
-machine, so the table gives R3's totals only. The SRAM power (32.0 mW) and
+   * - class
+     - R3a (release 1.2)
+     - R6 (release 1.3)
+   * - logic
+     - 473,829 (53,238)
+     - 473,831 (53,238)
+   * - flip-flops
+     - 664,379 (10,460)
+     - 664,377 (10,460)
+   * - clock gates
+     - 216 (7)
+     - 216 (7)
+   * - tie cells
+     - 81,438 (11,221)
+     - 81,438 (11,221)
+   * - fanout repair
+     - 47,111 (6,024)
+     - 48,270 (6,029)
+   * - slew and capacitance repair
+     - 14,610 (875)
+     - 14,112 (835)
+   * - setup repair
+     - 1,909 (120)
+     - 1,974 (144)
+   * - hold repair
+     - 19,726 (1,208)
+     - 12,198 (747)
+   * - port buffers
+     - 1,921 (241)
+     - 1,965 (243)
+   * - SRAM-pin buffers
+     - 13,964 (962)
+     - 13,628 (937)
+   * - clock tree
+     - 51,387 (2,724)
+     - 49,520 (2,712)
+   * - tree sink buffers
+     - 2,439 (134)
+     - 2,043 (128)
+   * - tree far-load chains
+     - 238 (12)
+     - 1,455 (64)
+   * - clock-gate enable buffers
+     - 0 (0)
+     - 165 (7)
+   * - SRAM clock branch
+     - 1,892 (72)
+     - 1,878 (71)
+   * - SRAM antenna diodes
+     - 6,537 (1,201)
+     - 6,537 (1,201)
+   * - antenna repair diodes
+     - 403 (74)
+     - 610 (112)
+   * - total
+     - 1,381,998 (88,573)
+     - 1,374,218 (88,156)
+
+The release 1.3 tree step adds the far-load chains of every clock (R3 had
+them for ``ring_clk`` only) and the clock-gate enable buffers; the hold
+repair holds 461 cells fewer, and the clock tree and sink buffers 18 fewer.
+
+The SRAM power (32.0 mW) and
 the drop and current density that draw it rest on the kit's typical
 Liberty view of each macro, the only corner at which the power check
 reads power; every SRAM figure here is an estimate on that model.

@@ -405,3 +405,13 @@ cells and macros over the core.
      - 12 (router)
      - not read
      - not read
+   * - R3a
+     - f5f638a (tag v1.2)
+     - release 1.2 rebuilt to its final database on this machine for the area split by class (runs/back_r6.rst); 88,573 cells and 1.382 mm2, equal to R3's; not signed off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 1.38
+     - 51.7%
